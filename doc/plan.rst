@@ -1,0 +1,263 @@
+Banting-DIR design plan
+=======================
+
+Banting-DIR is one slice of the coherence directory of a 64-core processor,
+built in ASAP7 at 1.0 GHz. It has four directory banks (``dir_bank``, one
+hardened partition placed four times as ``u_bank0`` to ``u_bank3``), an
+invalidation engine (``inv_engine``, a second partition, ``u_engine``) and the
+top-level logic of ``banting_dir``. The chip carries 32 slices. What the slice
+does at its ports is given in the interface specification; this plan gives how
+it is built. The sizes and codes shared by all levels are in
+``rtl/banting_pkg.sv``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Work
+   * - request ingress
+     - top
+     - two-entry skid buffer on the request port, steering by the bank bits onto one shared request bus, a credit counter per bank
+   * - egress arbiter
+     - top
+     - one queue per source (four banks, the engine), round robin over their heads, two-entry output buffer on the response port
+   * - snoop fence
+     - top
+     - queue that holds each snoop until every response produced before it has left, two-entry output buffer on the snoop port
+   * - fill stations
+     - top
+     - ``u_fill_s1`` and ``u_fill_s2``, 272 flops each, no reset
+   * - control node
+     - top
+     - ring node on ``ring_clk``, handshakes to and from the core domain, CONTROL and STATUS
+   * - reset
+     - top
+     - two-flop synchronizers and the reset pipeline to the partitions
+   * - directory bank
+     - ``dir_bank``
+     - request and completion queues, five-stage lookup pipeline, four ``fakeram_256x64``, transaction table and free list
+   * - invalidation engine
+     - ``inv_engine``
+     - acknowledgment counters, snoop queues, record file (one ``fakeregfile_64x64``), completion select
+
+Memories, clock gates and synchronizers stand behind wrappers
+(``directory_array``, ``record_file``, ``clock_gate``, ``sync_2ff``).
+
+Partition interfaces
+--------------------
+
+Every partition port is registered inside the partition. Flow control between
+levels is by credits: a sender holds one credit per free entry of the receiving
+queue and spends it with each valid, and the receiver returns a one-cycle credit
+pulse when it frees the entry.
+
+``dir_bank``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; synchronous reset from the top's reset pipeline
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan
+   * - ``req_valid``, ``req_payload``
+     - in
+     - 1, 41
+     - request (``bank_request_t``); the payload bus is shared by the four banks
+   * - ``req_credit``
+     - out
+     - 1
+     - one request queue entry freed
+   * - ``resp_valid``, ``resp_payload``
+     - out
+     - 1, 17
+     - response (``bank_response_t``) to the egress arbiter
+   * - ``resp_credit``
+     - in
+     - 1
+     - one entry of the bank's egress queue freed
+   * - ``msg_valid``, ``msg_payload``
+     - out
+     - 1, ``ENGINE_MESSAGE_WIDTH``
+     - start or notice (``engine_message_t``) to the engine
+   * - ``snoop_credit``
+     - in
+     - 1
+     - one entry of the bank's snoop queue in the engine freed
+   * - ``cmp_valid``, ``cmp_payload``
+     - in
+     - 1, ``COMPLETION_WIDTH``
+     - completion (``completion_t``) from the engine
+   * - ``cmp_credit``
+     - out
+     - 1
+     - one completion queue entry freed
+   * - ``ready``
+     - out
+     - 1
+     - the reset sweep has finished
+
+``inv_engine``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock; synchronous reset
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 2, 2
+     - scan
+   * - ``msg_valid``, ``msg_payload``
+     - in
+     - 4, 4 x ``ENGINE_MESSAGE_WIDTH``
+     - one ordered channel per bank, bank b in slice b
+   * - ``snoop_credit``
+     - out
+     - 4
+     - per bank
+   * - ``cmp_valid``, ``cmp_payload``
+     - out
+     - 4, ``COMPLETION_WIDTH``
+     - completion to one bank a cycle; the payload is shared
+   * - ``cmp_credit``
+     - in
+     - 4
+     - per bank
+   * - ``ack_valid``, ``ack_data``
+     - in
+     - 8, 128
+     - the slice's lanes, wired from the top's west pins
+   * - ``resp_valid``, ``resp_payload``
+     - out
+     - 1, 17
+     - completion grant (``bank_response_t`` layout) to the egress arbiter
+   * - ``resp_credit``
+     - in
+     - 1
+     - one entry of the engine's egress queue freed
+   * - ``snoop_valid``, ``snoop_payload``
+     - out
+     - 1, 64
+     - snoop beat, in port layout, to the snoop fence
+   * - ``snoop_sent``
+     - in
+     - 1
+     - a snoop beat left the snoop port; also the credit of the snoop path
+   * - ``error_excess``, ``error_idle``
+     - out
+     - 1, 1
+     - sticky error bits
+   * - ``error_clear``
+     - in
+     - 2
+     - one-cycle clear of each error bit
+
+Bank pipeline
+-------------
+
+The bank takes a completion ahead of a request. A lookup follows the cache
+model's split into array read, tag compare and way-select drive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - B0 issue
+     - pick the completion or request at the head of its queue; set interlock; array slot check
+   * - B1 array read
+     - a request reads its set in all four macros; a completion reads one macro
+   * - B2 tag compare
+     - eight 16-bit compares, state decode, victim choice, in-flight install match
+   * - B3 way select
+     - select the entry, next state, response, engine message, transaction id, merged write word
+   * - B4 write back
+     - write one macro; response and engine message leave from the B4 registers
+
+An op waits at B0 while any op in B1 to B4 has the same set; there is no
+bypass. A request is not issued into a cycle in which a write holds the macros,
+and a completion is not issued into one in which a write holds its macro. The op
+in B3 registers its write plan (whether it writes and which macro), so the check
+at B0 reads flops. Because the macros have no write mask, every write is the
+whole 64-bit word, merged from the word read in B1.
+
+A request reserves a response credit at issue and gives it back at B4 if it
+produces no response. A start message spends a snoop credit and takes the lowest
+free transaction id at B3; without either the request is answered with retry.
+The transaction table holds set, way, install and new tag for each of the bank's
+``OUTSTANDING/4`` ids. A completion finds its set and way there, reads and
+writes only the macro of its way, and frees the id.
+
+After reset the bank writes zero (invalid) into every word of every macro, one
+set per cycle in all four macros, and then raises ``ready``.
+
+Engine
+------
+
+A start initializes its transaction's counter with the expected count the cycle
+it arrives and queues its snoop in the bank's snoop queue. A round robin hands
+one snoop a cycle to the snoop fence, writes the transaction's record into the
+record file (two 32-bit records to a word through the write mask) and returns
+the bank's snoop credit. The engine learns that the snoop has left the slice
+from ``snoop_sent``, in order. Each counter subtracts, in one cycle, its matches
+among the eight lanes and its bank's notice; the counter loop stays one cycle.
+More matches than the count left hold the counter at zero and set the excess
+error; a match on an idle id sets the idle error. A transaction whose snoop has
+been sent latches ready-to-complete when its counter is zero. One completion a
+cycle is selected, reads its record, and sends the grant to the egress arbiter
+and the completion to its bank in the same cycle.
+
+Completion latency, counted in clock edges from the cycle in which the last
+acknowledgment is on the lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 1
+     - engine lane register
+   * - 2
+     - counter update and ready-to-complete
+   * - 3
+     - completion select and record read
+   * - 4
+     - engine output register
+   * - 5
+     - engine egress queue in the top
+   * - 6
+     - response port register
+
+Hit latency: ingress skid (1), steering register (2), bank request queue (3),
+B1 (4), B2 (5), B3 (6), B4 and response out (7), egress queue (8), response port
+register (9).
+
+Snoop fence
+-----------
+
+The top counts the responses that enter its egress queues and the responses
+that leave the port. A snoop entering the fence queue takes the entered count
+as its mark and moves on to the port buffer once the sent count has reached
+that mark. A grant always enters the egress before the snoop of any later
+transaction on its line reaches the fence, so a core always receives the grant
+first. The fence costs a snoop the egress's own latency, a few cycles, and no
+throughput.
