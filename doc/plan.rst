@@ -261,3 +261,50 @@ that mark. A grant always enters the egress before the snoop of any later
 transaction on its line reaches the fence, so a core always receives the grant
 first. The fence costs a snoop the egress's own latency, a few cycles, and no
 throughput.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the east edge. The top's tree runs west along the channel
+under the banks and feeds the partitions' clock pins, whose insertion delay it
+balances against the top's own registers. Registers on a path that crosses a
+partition edge are held to 40 ps of skew. ``ring_clk`` stays in the east
+region, where the control node sits. The two clocks are asynchronous, and the
+only crossings between them are the two handshakes of the control node and the
+reset synchronizers.
+
+Both resets are synchronous. ``rst_n`` passes a two-flop synchronizer and one
+pipeline register in the top, and one more register at each partition's input,
+so it reaches every core-domain flop four edges after the pin. The minimum
+length of 16 cycles is four times that, which also covers the one-edge clear of
+every pipeline behind it. The clock-gate wrapper ORs the reset into its enable,
+so gated registers are clocked while reset is asserted. ``ring_rst_n`` passes a
+two-flop synchronizer on ``ring_clk``; its minimum of 8 ring cycles covers that
+and the frame state. The handshake hold registers have no reset, so a reset of
+either side never changes data that the other side may be capturing.
+
+Budgets
+-------
+
+At 1.0 GHz each partition keeps 40% of the period on each side of its edge and
+the top wire gets the remaining 20%. A partition's input is therefore budgeted at
+600 ps of external delay (another partition's 400 ps plus 200 ps of top wire),
+and its output at 600 ps. The same numbers hold in all four bank placements,
+because every bank pin is on the bank's south edge and the banks share one
+orientation. The acknowledgment lanes are the exception: they run from the
+top's west pins straight to engine flops, so the engine sees the port's 550 ps
+plus about 150 ps of top wire, and its budget for them is 700 ps.
+
+Static IR drop is shared out as 1.0% of the supply inside a partition, from its
+M6 pins, and 2.0% at the top, from the bumps on M9: 3% together.
+
+SLVT cells are held to at most 32% of the cells of each level.
+
+Sizing
+------
+
+``OUTSTANDING`` sets the number of transactions in flight, and with it the
+engine's counters and the banks' transaction tables, the parts of the design
+that grow most with it. It is set after the first synthesis to bring the cell
+counts nearest the estimates (bank 22,000, engine 19,000, top 10,000); the
+counts and the chosen value are recorded in runs/.
