@@ -500,8 +500,11 @@ flops in its own domain.
      - 8 ``ring_clk`` cycles
      - the ring node, its frame state and its copy of CONTROL and STATUS
 
-``rst_n`` alone. While it is low and until the sweep ends, ``req_ready``,
-``resp_valid`` and ``snoop_valid`` are low and lane beats are ignored. The
+``rst_n`` alone. From the fourth ``clk`` edge after it falls until the sweep
+ends, ``req_ready``, ``resp_valid`` and ``snoop_valid`` are low. Lane beats are
+ignored while the reset is asserted. A lane beat that arrives during the sweep
+finds no transaction and sets the idle error, as any acknowledgment for an idle
+transaction does. The
 sweep ends 270 cycles after ``rst_n`` rises at the latest; ``req_ready`` then
 rises (if accept enable is 1). A request offered in the first cycle after
 ``rst_n`` rises waits until then and is taken. The directory comes back empty:
@@ -518,7 +521,8 @@ rises, ``ring_out`` is 0 and ``ring_in`` is ignored; from the third cycle on,
 frames are served. A frame that is on the ring when the reset falls is lost.
 The core domain keeps running, with its CONTROL unchanged. A write that the
 ring node accepted is carried out whole if the core domain has seen its
-request before ``ring_rst_n`` falls, and dropped whole otherwise; CONTROL never
+request before the ring reset reaches the node, two ``ring_clk`` edges after
+``ring_rst_n`` falls, and dropped whole otherwise; CONTROL never
 takes a mix of values.
 
 Both together. The slice behaves as after each alone, independent of the order

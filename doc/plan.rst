@@ -174,7 +174,10 @@ pulse when it frees the entry.
 Bank pipeline
 -------------
 
-The bank takes a completion ahead of a request. A lookup follows the cache
+The bank takes a completion ahead of a request. A completion waiting at the head
+of its queue holds every request back, even while the completion itself waits
+for the set interlock or its macro; the wait is at most four cycles, and it keeps
+the completion queue's state out of the request's issue path. A lookup follows the cache
 model's split into array read, tag compare and way-select drive.
 
 .. list-table::
@@ -254,13 +257,21 @@ register (9).
 Snoop fence
 -----------
 
-The top counts the responses that enter its egress queues and the responses
-that leave the port. A snoop entering the fence queue takes the entered count
-as its mark and moves on to the port buffer once the sent count has reached
-that mark. A grant always enters the egress before the snoop of any later
-transaction on its line reaches the fence, so a core always receives the grant
-first. The fence costs a snoop the egress's own latency, a few cycles, and no
-throughput.
+The top counts, for each egress source (four banks and the engine), the
+responses that enter its queue and those that leave the port. A snoop entering
+the fence queue takes each source's entered count as its mark and moves on to
+the port buffer once every source's left count has reached its mark. The counts
+are kept per source because the round robin lets a later response of one source
+overtake an earlier response of another, so a single pair of totals could
+release a snoop ahead of an older grant. Each source's responses leave in the
+order in which they entered, which is what the per-source marks rely on. A grant
+always enters the egress before the snoop of any later transaction on its line
+reaches the fence, so a core always receives the grant first. The fence costs a
+snoop the egress's own latency, a few cycles, and no throughput.
+
+The fence queue holds ``SNOOP_PATH_CREDITS`` entries. While it holds a snoop the
+port buffer can be empty, so every credit of the engine's snoop path can sit in
+the fence queue at once.
 
 Clocks and resets
 -----------------

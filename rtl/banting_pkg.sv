@@ -23,8 +23,8 @@ package banting_pkg;
   localparam int BANK_RESPONSE_DEPTH = 4;     // top egress queue per bank, credits held by the bank
   localparam int ENGINE_RESPONSE_DEPTH = 8;   // top egress queue for the engine, credits held by the engine
   localparam int SNOOP_FIFO_DEPTH = 4;        // engine snoop queue per bank, credits held by the bank
-  localparam int SNOOP_FENCE_DEPTH = 8;       // top snoop queue in front of the port buffer
-  localparam int SNOOP_PATH_CREDITS = SNOOP_FENCE_DEPTH + 2;
+  localparam int SNOOP_FENCE_DEPTH = 10;      // top snoop queue in front of the port buffer
+  localparam int SNOOP_PATH_CREDITS = SNOOP_FENCE_DEPTH;
 
   // SCAN CHAINS PER LEVEL
   localparam int BANK_CHAINS = 2;
