@@ -2,7 +2,7 @@
 package banting_pkg;
 
   // SIZING
-  localparam int OUTSTANDING = 64;            // transactions in flight, a multiple of 4 from 32 to 128
+  localparam int OUTSTANDING = 128;           // transactions in flight, a multiple of 4 from 32 to 128
   localparam int BANKS = 4;
   localparam int IDS_PER_BANK = OUTSTANDING / BANKS;
   localparam int LOCAL_ID_WIDTH = $clog2(IDS_PER_BANK);
