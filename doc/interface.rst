@@ -343,7 +343,10 @@ testbench keeps them.
    order in which the slice sent it, across both ports (see the integration
    notes).
 #. A core has at most one request outstanding for a line, and sends a notice or
-   writeback only for a line it holds.
+   writeback only for a line it holds and never while a request of its own for
+   that line is outstanding. (A notice sent beside an upgrade would free the
+   line, and the upgrade's grant would then leave the core exclusive in a line
+   that the directory has dropped.)
 
 Ordering
 --------
@@ -500,8 +503,9 @@ flops in its own domain.
      - 8 ``ring_clk`` cycles
      - the ring node, its frame state and its copy of CONTROL and STATUS
 
-``rst_n`` alone. From the fourth ``clk`` edge after it falls until the sweep
-ends, ``req_ready``, ``resp_valid`` and ``snoop_valid`` are low. Lane beats are
+``rst_n`` alone. From the fifth ``clk`` cycle after it falls (two synchronizer
+stages, the reset pipeline and the port register) until the sweep ends,
+``req_ready``, ``resp_valid`` and ``snoop_valid`` are low. Lane beats are
 ignored while the reset is asserted. A lane beat that arrives during the sweep
 finds no transaction and sets the idle error, as any acknowledgment for an idle
 transaction does. The
@@ -516,8 +520,8 @@ still open when ``rst_n`` rises is carried out after the reset; one that was
 carried out before ``rst_n`` fell is undone by it. The handshake never stalls
 because of a core reset.
 
-``ring_rst_n`` alone. While it is low and for two ``ring_clk`` cycles after it
-rises, ``ring_out`` is 0 and ``ring_in`` is ignored; from the third cycle on,
+``ring_rst_n`` alone. From the third ``ring_clk`` cycle after it falls until two
+``ring_clk`` cycles after it rises, ``ring_out`` is 0 and ``ring_in`` is ignored; from the third cycle on,
 frames are served. A frame that is on the ring when the reset falls is lost.
 The core domain keeps running, with its CONTROL unchanged. A write that the
 ring node accepted is carried out whole if the core domain has seen its

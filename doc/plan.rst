@@ -177,7 +177,12 @@ Bank pipeline
 The bank takes a completion ahead of a request. A completion waiting at the head
 of its queue holds every request back, even while the completion itself waits
 for the set interlock or its macro; the wait is at most four cycles, and it keeps
-the completion queue's state out of the request's issue path. A lookup follows the cache
+the completion queue's state out of the request's issue path. A request is
+therefore never issued while any completion is queued. A completion reaches the
+bank's queue two cycles after the engine sends it, while its grant needs at
+least two cycles to the response port and the core's next request at least
+three from the request port to the bank, so a core's request never overtakes the
+completion that answered it. A lookup follows the cache
 model's split into array read, tag compare and way-select drive.
 
 .. list-table::
