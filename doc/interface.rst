@@ -104,7 +104,7 @@ straight to a flop and an output comes straight from one.
      - scan shift enable, 0 in functional mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 13, 13
+     - 15, 15
      -
      - scan chains (see Test)
 
@@ -432,7 +432,9 @@ unchanged.
 
 A node that sees hop count 0 is the target: it forwards the command with hop
 count 63 (answered), the address unchanged, the data byte replaced by the
-register value for a read, and the result byte set to a result code. A node
+register value for a read and passed unchanged for a write, whatever the
+result, and the result byte set to a result code. A read of ERROR_CLEAR is done
+(0x01) and returns 0. A node
 that sees a hop count from 1 to 62 forwards it reduced by one. Hop count 63
 passes unchanged, as do the other three bytes.
 
@@ -535,8 +537,8 @@ in which they rise.
 Test
 ----
 
-Every flop is a scan flop. Thirteen chains stand inside the slice's
-partitions and clock domains (two in each bank, two in the invalidation engine,
+Every flop is a scan flop. Fifteen chains stand inside the slice's
+partitions and clock domains (two in each bank, four in the invalidation engine,
 two in the top's core domain and one on ``ring_clk``). ``scan_en`` selects shift.
 In shift mode both clocks run at 100 MHz. In functional mode ``scan_en`` is 0 and
 ``scan_in`` is ignored. Chain order and length are listed with the hand-off

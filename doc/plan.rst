@@ -124,7 +124,7 @@ pulse when it frees the entry.
      - core clock; synchronous reset
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 2, 2
+     - 1, 4, 4
      - scan
    * - ``msg_valid``, ``msg_payload``
      - in

@@ -28,7 +28,7 @@ package banting_pkg;
 
   // SCAN CHAINS PER LEVEL
   localparam int BANK_CHAINS = 2;
-  localparam int ENGINE_CHAINS = 2;
+  localparam int ENGINE_CHAINS = 4;
   localparam int TOP_CORE_CHAINS = 2;
   localparam int TOP_RING_CHAINS = 1;
   localparam int SCAN_CHAINS = BANKS * BANK_CHAINS + ENGINE_CHAINS + TOP_CORE_CHAINS + TOP_RING_CHAINS;

@@ -1,0 +1,283 @@
+Banting-DIR floorplan
+=====================
+
+The slice is built in two levels. The bank (``dir_bank``) and the engine
+(``inv_engine``) are hardened partitions that route on M1 to M6 and bring their
+supplies out on M6. The top (``banting_dir``) places four bank copies and the
+engine as blocks from their abstracts, routes on M1 to M7 and carries its power
+mesh on M8 and M9. Every size below is derived by the floorplan script from the
+synthesized netlist of the run, so a change of the RTL resizes the blocks and
+the die. The figures are from the runs of ``make place`` named in the results
+table (the digest is the first 12 characters of the stage's ``.sha256`` file).
+
+Flow
+----
+
+Each stage is one OpenROAD Tcl script that reads the previous checkpoint and
+writes its own under ``build/LEVEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Checkpoint
+     - Work
+   * - ``make synth-LEVEL``
+     - ``flow/synth.tcl`` (Yosys)
+     - ``1_synth.v``
+     - read_slang, hierarchy kept per module, flops on DFFHQN at SS, ABC for delay at 1000 ps over LVT, RVT and SLVT, DFFHQN swapped for its scan twin SDFH
+   * - ``make floorplan-LEVEL``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+     - core size, scan enable joined, macros, pins, fences, taps
+   * - ``make pdn-LEVEL``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+     - supplies, grid, connectivity check
+   * - ``make global-LEVEL``
+     - ``flow/global.tcl``, ``flow/scan.tcl``
+     - ``4_1_global.odb``
+     - timing-driven global placement, scan chains by location, scan enable tree, constraint check
+   * - ``make place-LEVEL``
+     - ``flow/place.tcl``
+     - ``4_place.odb``, ``4_place.png``
+     - electrical and setup repair, detailed placement
+   * - ``make views-LEVEL``
+     - ``flow/views.tcl``
+     - ``views/LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - abstract and one timing model per corner, each in its own session
+
+The level's own plan (macros, pins, fences, grid) stands in ``flow/LEVEL.tcl``.
+``make place`` builds all three levels, and the top first builds the views of
+both partitions. A stage runs again only when the SHA-256 digest of its inputs
+(scripts, settings, RTL or previous checkpoint, SDC and the files beside it)
+differs from the one stored beside its outputs. ``THREADS`` (default 4) is part
+of that digest.
+
+Both corners are loaded in every stage, SS for setup and FF for hold, with 5%
+OCV derates and 10% on the SRAM cells, whose views are typical only. Placement
+repairs setup only, because hold needs the clock tree. We judge each level by
+its WNS and TNS at SS after placement, against a target of -50 ps at this
+stage.
+
+``make ci-flow`` takes the bank through global placement. It fails on any STA
+message while an SDC is read (a name that matches nothing), on a macro that is
+not fixed, off the manufacturing grid, outside the core or overlapping another,
+on a supply pin on no net or a supply net that ``check_power_grid`` finds open,
+and on any endpoint that ``check_setup`` finds unconstrained or unclocked.
+
+Utilization
+-----------
+
+Utilization is the synthesized cell area with scan flops, plus the macro area,
+over the core area. Each level fixes its core height from its macros or its
+place in the top, and the width follows:
+
+    width = (cell area + macro area) / (utilization x height)
+
+Taps and end caps add about 0.6 points at the floorplan, and repair a few more
+by the end of placement, which is the room left for the hold buffers of the
+clock tree stage.
+
+Bank
+----
+
+The four ``fakeram_256x64`` macros (16.72 x 42 um) stand in one column on the
+east edge, macro m (ways 2m and 2m+1) m macros above the core's south edge, all
+in R0. Their pins sit on the west side on M4, so they face the lookup logic,
+which fills the rest of the width. The core height is the column, 4 x 42 =
+168.21 um after rounding to rows, and 52% sets the width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 8,138
+   * - cell area with scan, macro area
+     - 1,349.6 um2, 2,809.0 um2
+   * - core, die
+     - 47.63 x 168.21 um, 49.79 x 170.37 um
+   * - utilization at floorplan (with taps)
+     - 51.9% (52.5%)
+
+Every bank pin is on the south edge, on M5, inside the span of the logic west
+of the macro column: requests and responses to the west, where the top's
+ingress and egress stand, then clock, reset, scan and ready, then engine
+messages and completions towards the engine under the middle of the row. One
+pin set and one orientation serve all four copies, so one constraint set holds
+in every placement. The SRAM inputs need about 50 ps of hold at every corner,
+about five buffers each, and the 48% left free leaves room for them beside the
+column.
+
+The grid has M1 and M2 rails, M5 straps of 0.12 um every 5.4 um over the logic,
+M5 straps every 2.7 um over the macro column, where they land on the macros' M4
+rails, and M6 straps of 0.288 um every 5.4 um across the block, which are its
+supply pins.
+
+Engine
+------
+
+The engine fills the bottom row of the top under the channel. Its core height
+is 36.18 um, the record file (8.36 x 28 um) with 4 um of rows above and below
+it, and 54% sets the width. The record file stands on the east edge, centred in
+height, in R0 with its pins towards the completion logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 20,665
+   * - cell area with scan, macro area
+     - 3,020.0 um2, 234.1 um2
+   * - core, die
+     - 167.40 x 36.18 um, 169.56 x 38.34 um
+   * - utilization at floorplan (with taps)
+     - 53.7% (54.1%)
+
+The pins face the channel on the north edge, on M5, except the 136 pins of the
+eight acknowledgment lanes (``ack_valid[i]`` then ``ack_data[16i+15:16i]``,
+lane 0 at the south), which come straight from the top's west pins and stand
+on the west edge on M4. The logic span west of the record file is cut into four
+quarters, one per bank. Bank b's message, snoop credit and completion pins
+stand in quarter b, the grant and snoop outputs in the west half of quarter 0,
+and the shared completion payload with clock, reset and scan in the middle.
+
+Each bank's counters (cells under ``u_counters/g_bank[b]``) are fenced in
+quarter b against the north edge, under their message pins, as tall as their
+cells need at 60% density (19.7 um). The lane registers (``ack_valid_q``,
+``ack_id_q``) feed all four quarters, so they are fenced in the middle of the
+south strip, which halves their longest wire. The grid is the bank's, with M5
+straps over the record file.
+
+Top
+---
+
+The four banks stand in one row across the north in R0, so every bank pin
+faces the channel under them. Under the channel is the bottom row with the
+engine centred under the banks. The core height is that stack, and the width
+is 1.2 times the die height. What the bank row leaves of the width is shared
+by the west and east regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Height or width
+   * - engine
+     - 38.34 um
+   * - channel
+     - 11.34 um (at most 12)
+   * - bank row
+     - 170.37 um high, 4 x 49.79 + 3 x 1.73 = 204.34 um wide
+   * - north strip (station 2)
+     - 5.4 um
+   * - core, die
+     - 272.92 x 227.07 um, 275.08 x 229.23 um (1.20:1)
+   * - west and east regions
+     - 33.5 and 31.7 um wide
+
+Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which the site,
+the rows and the tracks of M1 to M5 all divide, so the blocks' pins stay on the
+top's tracks. The channel comes out at 11.34 um after that rounding.
+
+Pins, by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, in order
+   * - west
+     - M4
+     - ``ack_valid``/``ack_data`` level with the engine (lane 0 at the south), then ``snoop_*``, ``resp_*``, ``req_*`` above
+   * - east
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out`` level with the engine; ``rst_n``, ``clk`` level with the channel, which carries the clock trunk; scan ports above
+   * - south
+     - M7
+     - ``fill_in[271:0]`` across the bank row, bit 0 at the west
+   * - north
+     - M7
+     - ``fill_out[271:0]`` across the bank row, bit 0 at the west
+
+Fences by instance name hold the ingress, egress arbiter and snoop fence in the
+west region, the control node, ring node and reset pipeline in the east region,
+fill station 1 (``u_fill_s1``) in the channel under its bits and station 2
+(``u_fill_s2``) in the north strip. The fill bus runs straight up on M7 over
+the engine and the banks, so each station sits where its hop is one cycle.
+
+The top's grid has M1 and M2 rails, M5 and M6 straps in its own areas, M7 straps
+of 0.544 um every 10.8 um, and the M8 and M9 mesh of 1.6 um straps every 25 um,
+on which the bumps land 50 um apart per rail. The M9 straps are the top's
+supply pins. A macro grid over each block crosses the block's M6 supply pins
+with M7 straps and joins them to M8. The vias from M6 to M7 use a cut pitch of
+0.34 by 0.08 um and those from M8 to M9 0.114 um, because the default via
+arrays break the deck's cut spacing there. M8 and M9 carry no resistance in the
+platform, so the flow gives them 8.4e-3 and 8.9e-3 ohm a square.
+
+Scan
+----
+
+Every flop is an SDFH with QN alone, so each chain inverts at each flop. The
+scan enable is joined at the floorplan. After global placement each clock
+domain's flops are cut into vertical stripes, one per chain, and a chain runs
+up and down columns 5 um wide inside its stripe. A chain never ends on a
+synchronizer's first stage. The level's own chains take the scan ports that no
+block uses, in bit order (bank 2 chains, engine 4, top 2 on ``clk`` and 1 on
+``ring_clk``). ``reports/scan_chains.txt`` lists each chain.
+
+The flow SDC times the scan enable at speed, with 600 ps of input delay. The
+placer's own buffering strung its 2,000 or more loads into a chain of 30
+buffers, 766 ps short, so the global stage removes those buffers and builds a
+two-level tree over 6 um and 24 um bins of the placed loads.
+
+Results
+-------
+
+Figures at SS after ``make place``, from ``reports/4_place_*.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Cells placed
+     - Utilization
+     - SLVT
+     - WNS
+     - TNS
+     - Time (global, place)
+   * - ``dir_bank``
+     - e25acd46905b
+     - 9,654
+     - 52.6%
+     - 3.1%
+     - 0 ps
+     - 0 ps
+     - 49 s, 19 s
+   * - ``inv_engine``
+     - 09891ebac69e
+     - 22,317
+     - 55.6%
+     - 7.4%
+     - -92.7 ps
+     - -1,020 ps
+     - 149 s, 71 s
+
+The bank's worst endpoints are scan enable pins at +1.6 ps, and its worst
+functional path, from an SRAM output through the tag compare to
+``u_lookup/b3_write_macro``, has 66 ps to spare.
+
+The engine misses the -50 ps target on the counter loop: from a lane register
+(``ack_id_q``, ``ack_valid_q``) or a bank message register (``msg_payload_q``)
+through the per-bank lane decode and the counter update to
+``u_counters/excess_group``, 15 to 16 levels of logic. That OR of the counters'
+excess flags is the end of the one-cycle loop, and it is the cause to fix in
+the RTL. Fencing the lane registers in the middle took this path from -128 to
+-93 ps.

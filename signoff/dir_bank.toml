@@ -1,0 +1,45 @@
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/1_synth.v"
+odb = "build/dir_bank/6_final.odb"
+gds = "build/dir_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank/shift.sdc"]
+
+# PORT BUDGETS
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,1876 @@
+`timescale 1ns/1ps
+
+module banting_tb;
+  import banting_pkg::*;
+  import directory_model::*;
+  import core_agents::*;
+
+  // Each reset acts through two synchronizer flops, and rst_n then through
+  // the reset pipeline and the port registers, so the ports may still move
+  // for this many cycles after a reset falls.
+  localparam int RESET_LAG = 5;
+  localparam int RING_LAG = 3;
+  localparam int SWEEP_LIMIT = 270;
+  localparam real RING_PERIOD_NS = 4.0;
+  localparam real RING_PHASE_NS = 1.37;
+
+  // CLOCKS
+  real period_ns = 1.0;
+  logic clk = 0;
+  logic ring_clk = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(RING_PHASE_NS);
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic rst_n = 0;
+  logic req_valid = 0;
+  logic [63:0] req_data = '0;
+  logic req_ready;
+  logic resp_valid;
+  logic [63:0] resp_data;
+  logic resp_ready = 1;
+  logic snoop_valid;
+  logic [63:0] snoop_data;
+  logic snoop_ready = 1;
+  logic [7:0] ack_valid = '0;
+  logic [127:0] ack_data = '0;
+  logic [FILL_WIDTH-1:0] fill_in = '0;
+  logic [FILL_WIDTH-1:0] fill_out;
+  logic ring_rst_n = 0;
+  logic [7:0] ring_in = '0;
+  logic [7:0] ring_out;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  banting_dir dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_ready(req_ready),
+    .resp_valid(resp_valid),
+    .resp_data(resp_data),
+    .resp_ready(resp_ready),
+    .snoop_valid(snoop_valid),
+    .snoop_data(snoop_data),
+    .snoop_ready(snoop_ready),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .fill_in(fill_in),
+    .fill_out(fill_out),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_out(ring_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  directory_scoreboard board;
+  core_cluster cores;
+  string test_name;
+  int seed;
+  bit trace;
+  int errors;
+  longint cycle;
+  longint cycle_limit;
+  event monitor_done;
+  event ring_done;
+
+  request_packet_t offers [$];
+  int pool [$];
+  bit traffic_on;
+  int traffic_percent;
+  int reserved_percent;
+  int resp_mode;
+  int snoop_mode;
+  bit junk_acks;
+  bit junk_requests;
+
+  // reset bookkeeping, in cycles of each clock
+  logic rst_n_target = 0;
+  logic ring_rst_n_target = 0;
+  bit first_access_wanted;
+  bit snoop_opposite;
+  bit core_reset;
+  longint reset_fall;
+  longint reset_rise;
+  bit ring_reset;
+  longint ring_fall;
+  longint ring_rise;
+
+  // port bookkeeping
+  bit resp_pending;
+  logic [63:0] resp_hold;
+  longint resp_start;
+  bit snoop_pending;
+  logic [63:0] snoop_hold;
+  longint accepted;
+  longint snoop_seen [int];
+  logic [FILL_WIDTH-1:0] fill_history [4];
+  longint fill_marker_cycle;
+  logic [FILL_WIDTH-1:0] fill_marker;
+  int fill_latency;
+
+  // workload phase figures
+  bit phase_on;
+  longint phase_snoops;
+  longint phase_first_accept;
+  longint phase_last_accept;
+  longint phase_accepts;
+  longint phase_first_ack;
+  longint phase_last_ack;
+  longint phase_acks;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 30) begin
+      $display("[%0d] ERROR %s: %s", cycle, test_name, message);
+    end
+  endfunction
+
+  function automatic int make_line(int bank, int set, int tag);
+    return (tag << 10) | (set << 2) | bank;
+  endfunction
+
+  function automatic logic [FILL_WIDTH-1:0] random_fill();
+    logic [FILL_WIDTH-1:0] value;
+    for (int i = 0; i < FILL_WIDTH; i += 32) begin
+      value[i +: 16] = 16'($urandom);
+      if (i + 16 < FILL_WIDTH) begin
+        value[i + 16 +: 16] = 16'($urandom);
+      end
+    end
+    return value;
+  endfunction
+
+  function automatic logic ready_value(int mode, logic previous);
+    case (mode)
+      1: return $urandom_range(99) < 70;
+      2: return ~previous;
+      3: return 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  // REQUESTS FROM THE CORES
+  function automatic bit send(int core, int line, logic [2:0] op);
+    request_packet_t packet;
+    if (!cores.issue(core, line, op, packet)) begin
+      return 0;
+    end
+    packet.reserved = 21'($urandom);
+    offers.push_back(packet);
+    return 1;
+  endfunction
+
+  function automatic void random_request();
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int core;
+      int line;
+      int roll;
+      logic [2:0] op;
+      core = $urandom_range(CORES - 1);
+      line = pool[$urandom_range(pool.size() - 1)];
+      roll = $urandom_range(99);
+      if (roll < reserved_percent) begin
+        op = 3'(5 + $urandom_range(2));
+      end
+      else if (cores.holds_line(core, line)) begin
+        op = roll < 45 ? OP_UPGRADE : (roll < 75 ? OP_EVICT_NOTICE : OP_WRITEBACK);
+      end
+      else begin
+        op = roll < 55 ? OP_READ_SHARED : (roll < 90 ? OP_READ_EXCLUSIVE : OP_UPGRADE);
+      end
+      if (send(core, line, op)) begin
+        return;
+      end
+    end
+  endfunction
+
+  // CORE CLOCK MONITOR AND DRIVERS
+  always @(posedge clk) begin
+    longint c;
+    bit taken;
+    logic [7:0] lanes_valid;
+    logic [127:0] lanes_data;
+    bit first_access;
+    request_packet_t first_packet;
+    logic next_resp_ready;
+    logic next_snoop_ready;
+    c = cycle;
+    if (c >= cycle_limit) begin
+      $display("[%0d] watchdog: %s ran past %0d cycles", c, test_name, cycle_limit);
+      board.report_leftovers();
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // CORE RESET WINDOW
+    if (core_reset && c >= reset_fall + RESET_LAG) begin
+      if (resp_valid || snoop_valid) begin
+        fail($sformatf("resp_valid %0d snoop_valid %0d during the core reset (rst_n fell in cycle %0d, rose in %0d)",
+                       resp_valid, snoop_valid, reset_fall, reset_rise));
+      end
+      if (req_ready) begin
+        if (reset_rise >= 0 && c >= reset_rise) begin
+          core_reset = 0;
+          if (c - reset_rise > SWEEP_LIMIT) begin
+            fail($sformatf("req_ready rose %0d cycles after rst_n", c - reset_rise));
+          end
+        end
+        else begin
+          fail("req_ready high during the core reset");
+        end
+      end
+    end
+    if (core_reset && reset_rise >= 0 && c > reset_rise + SWEEP_LIMIT) begin
+      core_reset = 0;
+    end
+
+    // REQUEST PORT
+    taken = req_valid && req_ready;
+    if (taken && !core_reset) begin
+      board.accept_request(req_data, c);
+      accepted++;
+      if (trace) begin
+        $display("[%0d] request %h", c, req_data);
+      end
+      if (phase_on) begin
+        if (phase_accepts == 0) begin
+          phase_first_accept = c;
+        end
+        phase_last_accept = c;
+        phase_accepts++;
+      end
+    end
+
+    // RESPONSE PORT
+    if (core_reset) begin
+      resp_pending = 0;
+      snoop_pending = 0;
+    end
+    else begin
+      if (resp_valid) begin
+        if (!resp_pending) begin
+          resp_start = c;
+        end
+        else if (resp_data != resp_hold) begin
+          fail($sformatf("resp_data changed from %h to %h before its transfer", resp_hold, resp_data));
+        end
+        if (resp_ready) begin
+          board.observe_response(resp_data, c, resp_start);
+          if (trace) begin
+            $display("[%0d] response %h", c, resp_data);
+          end
+          cores.push_response(resp_data, c);
+          resp_pending = 0;
+        end
+        else begin
+          resp_pending = 1;
+          resp_hold = resp_data;
+        end
+      end
+      else if (resp_pending) begin
+        fail("resp_valid fell before its transfer");
+        resp_pending = 0;
+      end
+
+      // SNOOP PORT
+      if (snoop_valid) begin
+        if (snoop_pending && snoop_data != snoop_hold) begin
+          fail($sformatf("snoop_data changed from %h to %h before its transfer", snoop_hold, snoop_data));
+        end
+        if (snoop_ready) begin
+          snoop_packet_t packet;
+          packet = snoop_data;
+          board.observe_snoop(packet, c);
+          if (trace) begin
+            $display("[%0d] snoop %h", c, snoop_data);
+          end
+          cores.push_snoop(packet, c);
+          snoop_seen[{6'd0, packet.line_tag, packet.set, packet.bank}] = c;
+          if (phase_on) begin
+            phase_snoops++;
+          end
+          snoop_pending = 0;
+        end
+        else begin
+          snoop_pending = 1;
+          snoop_hold = snoop_data;
+        end
+      end
+      else if (snoop_pending) begin
+        fail("snoop_valid fell before its transfer");
+        snoop_pending = 0;
+      end
+
+      // ACKNOWLEDGMENT LANES
+      for (int i = 0; i < LANES; i++) begin
+        if (ack_valid[i]) begin
+          ack_lane_t lane;
+          lane = ack_data[16 * i +: 16];
+          board.observe_ack(lane.txn_id, lane.core, c);
+          if (phase_on) begin
+            if (phase_acks == 0) begin
+              phase_first_ack = c;
+            end
+            phase_last_ack = c;
+            phase_acks++;
+          end
+        end
+      end
+    end
+
+    // FILL BUS
+    if (c >= 2 && fill_out !== fill_history[(c - 2) % 4]) begin
+      fail($sformatf("fill_out differs from fill_in two cycles earlier (bits %h)", fill_out ^ fill_history[(c - 2) % 4]));
+    end
+    if (fill_marker_cycle >= 0 && fill_latency < 0 && c > fill_marker_cycle && fill_out === fill_marker) begin
+      fill_latency = int'(c - fill_marker_cycle);
+    end
+
+    board.progress(c);
+    cores.deliver(c);
+
+    // NEXT CYCLE
+    // A reset starts with the directory and every core emptied; the network
+    // drains, so nothing sent before it is delivered after it.
+    first_access = 0;
+    if (rst_n_target != rst_n) begin
+      rst_n <= rst_n_target;
+      board.reset();
+      cores.forget();
+      if (!rst_n_target) begin
+        core_reset = 1;
+        reset_fall = c + 1;
+        reset_rise = -1;
+        offers.delete();
+        traffic_on = 0;
+      end
+      else begin
+        reset_rise = c + 1;
+        junk_acks = 0;
+        junk_requests = 0;
+        if (first_access_wanted) begin
+          first_access = cores.issue(1, make_line(0, 3, 16'h77), OP_READ_SHARED, first_packet);
+        end
+      end
+    end
+    if (traffic_on && !core_reset && offers.size() < 2 && $urandom_range(99) < traffic_percent) begin
+      random_request();
+    end
+    if (first_access) begin
+      req_valid <= 1;
+      req_data <= first_packet;
+    end
+    else if (core_reset && (!rst_n_target || reset_rise == c + 1)) begin
+      req_valid <= junk_requests;
+      req_data <= {$urandom, $urandom};
+    end
+    else if (taken || !req_valid) begin
+      if (offers.size() > 0) begin
+        req_valid <= 1;
+        req_data <= offers.pop_front();
+      end
+      else begin
+        req_valid <= 0;
+        req_data <= {$urandom, $urandom} & 64'h0000_07ff_ffff_ffff;
+      end
+    end
+    next_resp_ready = ready_value(resp_mode, resp_ready);
+    next_snoop_ready = ready_value(snoop_mode, snoop_ready);
+    if (snoop_opposite) begin
+      next_snoop_ready = ~next_resp_ready;
+      snoop_opposite = 0;
+    end
+    resp_ready <= next_resp_ready;
+    snoop_ready <= next_snoop_ready;
+    if (core_reset) begin
+      lanes_valid = junk_acks ? 8'($urandom) : 8'd0;
+      lanes_data = {$urandom, $urandom, $urandom, $urandom};
+    end
+    else begin
+      cores.take_acks(c + 1, lanes_valid, lanes_data);
+    end
+    ack_valid <= lanes_valid;
+    ack_data <= lanes_data;
+    fill_history[(c + 1) % 4] = fill_marker_cycle == c + 1 ? fill_marker : random_fill();
+    fill_in <= fill_history[(c + 1) % 4];
+    scan_in <= SCAN_CHAINS'($urandom);
+    cycle = c + 1;
+    -> monitor_done;
+  end
+
+  task automatic tick(int count);
+    repeat (count) @(monitor_done);
+  endtask
+
+  // RING MONITOR AND DRIVER
+  longint ring_cycle;
+  logic [7:0] ring_queue [$];
+  logic [7:0] rx_frames [$][4];
+  int rx_count;
+  int in_position;
+  bit in_target;
+  int out_position;
+  logic [7:0] out_frame [4];
+  bit predict_known [4];
+  bit predict_free [4];
+  logic [7:0] predict_value [4];
+  bit ring_idle_noise;
+
+  always @(posedge ring_clk) begin
+    longint rc;
+    logic [7:0] byte_in;
+    bit ignore_input;
+    bit zero_output;
+    bit skip_output;
+    rc = ring_cycle;
+    byte_in = ring_in;
+    ignore_input = ring_reset && rc >= ring_fall && (ring_rise < 0 || rc < ring_rise + 2);
+    zero_output = ring_reset && rc >= ring_fall + RING_LAG && (ring_rise < 0 || rc < ring_rise + 3);
+    skip_output = ring_reset && rc >= ring_fall && rc < ring_fall + RING_LAG;
+
+    // OUTPUT CHECK
+    if (zero_output) begin
+      if (ring_out !== 8'h00) begin
+        fail($sformatf("ring_out %h during the ring reset (ring cycle %0d, reset %0d to %0d)", ring_out, rc, ring_fall,
+                       ring_rise));
+      end
+    end
+    else if (!skip_output && predict_known[rc % 4] && !predict_free[rc % 4] && ring_out !== predict_value[rc % 4]) begin
+      fail($sformatf("ring_out %h, expected %h (ring cycle %0d)", ring_out, predict_value[rc % 4], rc));
+    end
+
+    // FRAMES RETURNING
+    if (zero_output || skip_output) begin
+      out_position = 0;
+    end
+    else if (out_position == 0) begin
+      if (ring_out[7]) begin
+        out_frame[0] = ring_out;
+        out_position = 1;
+      end
+    end
+    else begin
+      out_frame[out_position] = ring_out;
+      out_position = (out_position + 1) % 4;
+      if (out_position == 0) begin
+        rx_frames.push_back(out_frame);
+        rx_count++;
+      end
+    end
+
+    // PREDICTION OF THE NEXT BYTE OUT
+    predict_known[(rc + 1) % 4] = !ignore_input && !skip_output && !(ring_reset && rc < ring_fall);
+    predict_free[(rc + 1) % 4] = 0;
+    predict_value[(rc + 1) % 4] = byte_in;
+    if (ignore_input) begin
+      in_position = 0;
+    end
+    else if (in_position == 0) begin
+      if (byte_in[7]) begin
+        in_target = byte_in[5:0] == 6'd0;
+        if (byte_in[5:0] == 6'd0) begin
+          predict_value[(rc + 1) % 4] = {byte_in[7:6], RING_HOP_ANSWERED};
+        end
+        else if (byte_in[5:0] != RING_HOP_ANSWERED) begin
+          predict_value[(rc + 1) % 4] = {byte_in[7:6], byte_in[5:0] - 6'd1};
+        end
+        in_position = 1;
+      end
+    end
+    else begin
+      predict_free[(rc + 1) % 4] = in_target && in_position >= 2;
+      in_position = (in_position + 1) % 4;
+    end
+
+    // NEXT BYTE IN
+    if (ring_rst_n_target != ring_rst_n) begin
+      ring_rst_n <= ring_rst_n_target;
+      if (!ring_rst_n_target) begin
+        ring_reset = 1;
+        ring_fall = rc + 1;
+        ring_rise = -1;
+      end
+      else begin
+        ring_rise = rc + 1;
+      end
+    end
+    if (ring_queue.size() > 0) begin
+      ring_in <= ring_queue.pop_front();
+    end
+    else begin
+      ring_in <= ring_idle_noise ? 8'($urandom_range(127)) : 8'h00;
+    end
+    ring_cycle = rc + 1;
+    -> ring_done;
+  end
+
+  task automatic ring_tick(int count);
+    repeat (count) @(ring_done);
+  endtask
+
+  // One frame to this node (hop 0) or past it; lost when nothing returns
+  task automatic ring_frame(input logic [7:0] command, input logic [7:0] address, input logic [7:0] data,
+                            output logic [7:0] frame [4], output bit lost);
+    int count_before;
+    int waited;
+    while (ring_queue.size() > 0) begin
+      ring_tick(1);
+    end
+    count_before = rx_count;
+    ring_queue.push_back(command);
+    ring_queue.push_back(address);
+    ring_queue.push_back(data);
+    ring_queue.push_back(8'h00);
+    waited = 0;
+    while (rx_count == count_before && waited < 24) begin
+      ring_tick(1);
+      waited++;
+    end
+    lost = rx_count == count_before;
+    frame = '{default: 8'h00};
+    if (!lost) begin
+      frame = rx_frames[rx_frames.size() - 1];
+      if (frame[1] !== address) begin
+        fail($sformatf("ring frame returned address %h for %h", frame[1], address));
+      end
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [7:0] data, output logic [7:0] result);
+    logic [7:0] frame [4];
+    bit lost;
+    ring_frame(8'h80, address, 8'h5A, frame, lost);
+    if (lost) begin
+      fail($sformatf("ring read of %h never returned", address));
+    end
+    else if (frame[0] !== {2'b10, RING_HOP_ANSWERED}) begin
+      fail($sformatf("ring read of %h returned command %h", address, frame[0]));
+    end
+    data = frame[2];
+    result = frame[3];
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [7:0] data, output logic [7:0] result);
+    logic [7:0] frame [4];
+    bit lost;
+    ring_frame(8'hC0, address, data, frame, lost);
+    if (lost) begin
+      fail($sformatf("ring write of %h never returned", address));
+    end
+    else if (frame[0] !== {2'b11, RING_HOP_ANSWERED}) begin
+      fail($sformatf("ring write of %h returned command %h", address, frame[0]));
+    end
+    result = frame[3];
+    if (result == RING_RESULT_OK || result == RING_RESULT_BUSY) begin
+      if (frame[2] !== data) begin
+        fail($sformatf("ring write of %h returned data %h for %h", address, frame[2], data));
+      end
+    end
+  endtask
+
+  // Repeats a write that finds the ring side busy
+  task automatic ring_write_done(input logic [7:0] address, input logic [7:0] data);
+    logic [7:0] result;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring_write(address, data, result);
+      if (result == RING_RESULT_OK) begin
+        return;
+      end
+      if (result != RING_RESULT_BUSY) begin
+        fail($sformatf("ring write of %h to %h: result %h", data, address, result));
+        return;
+      end
+    end
+    fail($sformatf("ring write of %h to %h busy for 20 attempts", data, address));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [7:0] value, input string what);
+    logic [7:0] data;
+    logic [7:0] result;
+    ring_read(address, data, result);
+    if (result !== RING_RESULT_OK || data !== value) begin
+      fail($sformatf("%s: register %h reads %h result %h, expected %h", what, address, data, result, value));
+    end
+  endtask
+
+  // Waits past the 40 ns age of the ring copy, then checks STATUS
+  task automatic expect_status(input string what);
+    logic [7:0] value;
+    tick(60);
+    ring_tick(2);
+    value = {5'd0, board.idle_error, board.excess_error, 1'b1};
+    expect_register(RING_ADDR_STATUS, value, what);
+  endtask
+
+  // RESETS
+  // The monitors drive the resets; each task returns once the new level is
+  // on the pin
+  task automatic core_reset_begin();
+    rst_n_target = 0;
+    @(monitor_done);
+  endtask
+
+  task automatic core_reset_end(input bit first_access);
+    first_access_wanted = first_access;
+    rst_n_target = 1;
+    @(monitor_done);
+  endtask
+
+  task automatic core_reset_pulse(input int length, input bit first_access);
+    core_reset_begin();
+    tick(length - 1);
+    core_reset_end(first_access);
+  endtask
+
+  task automatic ring_reset_begin();
+    ring_rst_n_target = 0;
+    @(ring_done);
+  endtask
+
+  task automatic ring_reset_end();
+    ring_rst_n_target = 1;
+    @(ring_done);
+  endtask
+
+  task automatic wait_sweep();
+    int waited;
+    waited = 0;
+    while (core_reset && waited < SWEEP_LIMIT + 40) begin
+      tick(1);
+      waited++;
+    end
+  endtask
+
+  // Waits until the ring node serves frames again
+  task automatic wait_ring_ready();
+    while (ring_reset && ring_rise >= 0 && ring_cycle < ring_rise + 3) begin
+      ring_tick(1);
+    end
+    ring_reset = 0;
+  endtask
+
+  // QUIESCENCE
+  task automatic wait_quiet(input int limit, input string what);
+    int waited;
+    traffic_on = 0;
+    waited = 0;
+    while (waited < limit && !(offers.size() == 0 && !req_valid && board.drained() && cores.idle())) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: not quiet after %0d cycles (offers %0d, cores idle %0d, outstanding %0d)", what, limit,
+                     offers.size(), cores.idle(), cores.outstanding));
+      board.report_leftovers();
+    end
+    tick(2);
+  endtask
+
+  // The directory against what the cores hold
+  task automatic check_truth(input string what);
+    int mismatches;
+    mismatches = 0;
+    foreach (cores.touched[line]) begin
+      way_t way;
+      int holders;
+      bit wrong;
+      way = board.lookup(line);
+      holders = cores.holder_count(line);
+      wrong = 0;
+      case (way.state)
+        STATE_INVALID: wrong = holders != 0;
+        STATE_SHARED_ONE: wrong = holders != 1 || cores.held_kind(way.owner, line) != HELD_SHARED;
+        STATE_EXCLUSIVE: wrong = holders != 1 || cores.held_kind(way.owner, line) != HELD_EXCLUSIVE;
+        STATE_SHARED_MANY: wrong = holders != int'(way.count);
+        default: wrong = 1;
+      endcase
+      if (wrong) begin
+        mismatches++;
+        if (mismatches <= 5) begin
+          fail($sformatf("%s: line %s state %0d owner %0d count %0d, but %0d cores hold it", what, line_name(line),
+                         way.state, way.owner, way.count, holders));
+        end
+      end
+    end
+  endtask
+
+  task automatic settle(input string what);
+    wait_quiet(6000, what);
+    check_truth(what);
+  endtask
+
+  // Waits for a snoop of a line at the port after a given cycle
+  task automatic wait_snoop(input int line, input longint since, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(snoop_seen.exists(line) && snoop_seen[line] >= since) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: no snoop of %s", what, line_name(line)));
+    end
+  endtask
+
+  task automatic wait_response(input int core, input int line, input longint since, input int limit, input string what);
+    int waited;
+    int key;
+    key = cores.record_key(core, line);
+    waited = 0;
+    while (!(cores.last_response_cycle.exists(key) && cores.last_response_cycle[key] >= since) && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s: core %0d got no response for %s", what, core, line_name(line)));
+    end
+  endtask
+
+  function automatic logic [2:0] last_op(int core, int line);
+    int key;
+    key = cores.record_key(core, line);
+    return cores.last_response.exists(key) ? cores.last_response[key] : 3'd7;
+  endfunction
+
+  // Sends and waits for the response, uncontended
+  task automatic request(input int core, input int line, input logic [2:0] op, input logic [2:0] expected,
+                         input string what);
+    longint since;
+    since = cycle;
+    if (!send(core, line, op)) begin
+      fail($sformatf("%s: core %0d may not send op %0d for %s", what, core, op, line_name(line)));
+      return;
+    end
+    if (op == OP_EVICT_NOTICE) begin
+      tick(20);
+      return;
+    end
+    wait_response(core, line, since, 400, what);
+    if (last_op(core, line) != expected) begin
+      fail($sformatf("%s: core %0d op %0d on %s got %0d, expected %0d", what, core, op, line_name(line),
+                     last_op(core, line), expected));
+    end
+  endtask
+
+  task automatic start_traffic(input int percent);
+    traffic_percent = percent;
+    traffic_on = 1;
+  endtask
+
+  function automatic void make_pool(int sets_per_bank, int tags, int first_set);
+    pool.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        for (int t = 0; t < tags; t++) begin
+          pool.push_back(make_line(b, first_set + s, 16'h40 + t));
+        end
+      end
+    end
+  endfunction
+
+  // TESTS
+  // A request that a core has sent but the network has not yet delivered
+  function automatic request_packet_t prepare(int core, int line, logic [2:0] op);
+    request_packet_t packet;
+    if (!cores.issue(core, line, op, packet)) begin
+      fail($sformatf("core %0d may not send op %0d for %s", core, op, line_name(line)));
+    end
+    return packet;
+  endfunction
+
+  // Resends a request that got retry until it is granted
+  task automatic request_until_granted(input int core, input int line, input logic [2:0] op, input logic [2:0] expected,
+                                       input string what);
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      longint since;
+      since = cycle;
+      if (!send(core, line, op)) begin
+        fail($sformatf("%s: core %0d may not send op %0d for %s", what, core, op, line_name(line)));
+        return;
+      end
+      wait_response(core, line, since, 2000, what);
+      if (last_op(core, line) == expected) begin
+        return;
+      end
+      if (last_op(core, line) != RESP_RETRY) begin
+        fail($sformatf("%s: core %0d op %0d on %s got %0d", what, core, op, line_name(line), last_op(core, line)));
+        return;
+      end
+      tick(10);
+    end
+    fail($sformatf("%s: core %0d op %0d on %s retried 20 times", what, core, op, line_name(line)));
+  endtask
+
+  // WORKLOAD
+  function automatic int workload_line(int i);
+    return make_line(i % BANKS, 128 + (i / BANKS) % 128, 16'h200 + i / 512);
+  endfunction
+
+  task automatic test_workload();
+    int lines;
+    real request_rate;
+    real ack_rate;
+
+    // MIXED TRAFFIC
+    make_pool(4, 12, 0);
+    reserved_percent = 1;
+    cores.delivery_jitter = 2;
+    cores.ack_jitter = 2;
+    start_traffic(90);
+    tick(1500);
+    settle("mixed traffic");
+    reserved_percent = 0;
+    cores.delivery_jitter = 0;
+    cores.ack_jitter = 0;
+
+    // LINES THAT EIGHT CORES SHARE
+    lines = 512;
+    for (int k = 0; k < 8; k++) begin
+      for (int i = 0; i < lines; i++) begin
+        if (!send((i + 8 * k) % CORES, workload_line(i), OP_READ_SHARED)) begin
+          fail($sformatf("sharing phase: core %0d refused", (i + 8 * k) % CORES));
+        end
+      end
+    end
+    settle("sharing phase");
+
+    // SUSTAINED INVALIDATIONS
+    for (int i = 0; i < lines; i++) begin
+      if (i % 2 == 0) begin
+        void'(send(i % CORES, workload_line(i), OP_UPGRADE));
+      end
+      else begin
+        void'(send((i + 1) % CORES, workload_line(i), OP_READ_EXCLUSIVE));
+      end
+    end
+    // The network queues acknowledgments until 12 cycles of them wait, so
+    // the lanes stay full through the startup bubbles of the snoop port.
+    phase_accepts = 0;
+    phase_acks = 0;
+    phase_snoops = 0;
+    cores.ack_backlog = 12 * LANES;
+    phase_on = 1;
+    wait_quiet(6000, "sustained phase");
+    phase_on = 0;
+    cores.ack_backlog = 0;
+    check_truth("sustained phase");
+    request_rate = real'(phase_accepts) / real'(phase_last_accept - phase_first_accept + 1);
+    ack_rate = real'(phase_acks) / real'(phase_last_ack - phase_first_ack + 1);
+    $display("sustained phase: %0d requests in cycles %0d to %0d, %0d snoops, %0d lane acknowledgments in cycles %0d to %0d",
+             phase_accepts, phase_first_accept, phase_last_accept, phase_snoops, phase_acks, phase_first_ack, phase_last_ack);
+    $display("FIGURE request_rate %0.3f", request_rate);
+    $display("FIGURE ack_rate %0.3f", ack_rate);
+    if (phase_acks != 8 * lines) begin
+      fail($sformatf("sustained phase: %0d lane acknowledgments, expected %0d", phase_acks, 8 * lines));
+    end
+
+    // MIXED TRAFFIC WITH BACK-PRESSURE
+    cores.delivery_jitter = 3;
+    resp_mode = 1;
+    snoop_mode = 1;
+    start_traffic(100);
+    tick(1000);
+    resp_mode = 0;
+    snoop_mode = 0;
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int line;
+    longint since;
+    board.clear_latencies();
+
+    // HITS
+    line = make_line(0, 10, 1);
+    request(1, line, OP_READ_SHARED, RESP_GRANT_SHARED, "install shared");
+    request(2, line, OP_READ_SHARED, RESP_GRANT_SHARED, "second sharer");
+    request(3, line, OP_READ_SHARED, RESP_GRANT_SHARED, "third sharer");
+    request(3, line, OP_WRITEBACK, RESP_WRITEBACK_ACK, "writeback of a sharer");
+    request(2, line, OP_EVICT_NOTICE, 0, "notice of a sharer");
+    request(1, line, OP_EVICT_NOTICE, 0, "notice of the last sharer");
+    line = make_line(1, 11, 2);
+    request(4, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "install exclusive");
+    request(4, line, OP_UPGRADE, RESP_GRANT_EXCLUSIVE, "upgrade by the owner");
+    request(4, line, OP_WRITEBACK, RESP_WRITEBACK_ACK, "writeback of the owner");
+    line = make_line(2, 12, 3);
+    request(5, line, OP_READ_SHARED, RESP_GRANT_SHARED, "install shared");
+    request(5, line, OP_UPGRADE, RESP_GRANT_EXCLUSIVE, "upgrade of shared-one");
+    line = make_line(3, 13, 4);
+    request(6, line, OP_UPGRADE, RESP_GRANT_EXCLUSIVE, "upgrade of an absent line");
+    settle("hits");
+
+    // LAST ACKNOWLEDGMENT ON A LANE
+    line = make_line(2, 14, 5);
+    request(7, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owner");
+    request(8, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "directed invalidation");
+    request(9, line, OP_READ_SHARED, RESP_GRANT_SHARED, "read of an exclusive line");
+    line = make_line(3, 15, 6);
+    request(10, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(11, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(12, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    cores.ack_jitter = 3;
+    request(10, line, OP_UPGRADE, RESP_GRANT_EXCLUSIVE, "broadcast invalidation");
+    cores.ack_jitter = 0;
+    settle("completions");
+
+    // NOTICE AS THE LAST ANSWER
+    line = make_line(0, 16, 7);
+    request(13, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owner");
+    cores.hold[13] = 1;
+    since = cycle;
+    void'(send(14, line, OP_READ_EXCLUSIVE));
+    wait_snoop(line, since, 100, "notice latency");
+    tick(3);
+    void'(send(13, line, OP_EVICT_NOTICE));
+    wait_response(14, line, since, 200, "notice latency");
+    cores.hold[13] = 0;
+    settle("notice completion");
+
+    // FILL BUS
+    fill_marker = random_fill();
+    fill_marker_cycle = cycle + 2;
+    tick(10);
+    $display("FIGURE hit_latency %0d", board.hit_latency);
+    $display("FIGURE completion_latency %0d", board.completion_latency);
+    $display("FIGURE notice_latency %0d", board.notice_latency);
+    $display("FIGURE fill_latency %0d", fill_latency);
+    if (board.hit_latency > 12 || board.hit_latency < 1) begin
+      fail($sformatf("hit latency %0d, limit 12", board.hit_latency));
+    end
+    if (board.completion_latency > 7 || board.completion_latency < 1) begin
+      fail($sformatf("completion latency %0d, limit 7", board.completion_latency));
+    end
+    if (board.notice_latency < 1) begin
+      fail("no completion by a notice was measured");
+    end
+    if (fill_latency != 2) begin
+      fail($sformatf("fill latency %0d, expected 2", fill_latency));
+    end
+  endtask
+
+  // RACES
+  task automatic test_races();
+    int line;
+    longint since;
+    request_packet_t delayed;
+
+    // NOTICE MEETS A BROADCAST, AFTER ITS SNOOP LEFT
+    line = make_line(0, 20, 1);
+    request(1, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(2, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    cores.hold[1] = 1;
+    since = cycle;
+    void'(send(3, line, OP_READ_EXCLUSIVE));
+    wait_snoop(line, since, 100, "notice meets invalidation");
+    void'(send(1, line, OP_EVICT_NOTICE));
+    wait_response(3, line, since, 300, "notice meets invalidation");
+    cores.hold[1] = 0;
+    if (last_op(3, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail("notice meets invalidation: no exclusive grant");
+    end
+    settle("notice meets invalidation");
+
+    // NOTICE BEHIND THE REQUEST, BEFORE ITS SNOOP LEFT
+    line = make_line(1, 20, 2);
+    request(1, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(2, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(4, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    since = cycle;
+    void'(send(3, line, OP_UPGRADE));
+    void'(send(1, line, OP_EVICT_NOTICE));
+    void'(send(2, line, OP_WRITEBACK));
+    wait_response(3, line, since, 300, "notices meet an upgrade");
+    settle("notices meet an upgrade");
+
+    // WRITEBACK CROSSES A DIRECTED INVALIDATION
+    line = make_line(2, 21, 3);
+    request(4, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owner");
+    cores.hold[4] = 1;
+    since = cycle;
+    void'(send(5, line, OP_READ_EXCLUSIVE));
+    wait_snoop(line, since, 100, "writeback crossing");
+    void'(send(4, line, OP_WRITEBACK));
+    wait_response(5, line, since, 300, "writeback crossing");
+    cores.hold[4] = 0;
+    wait_response(4, line, since, 300, "writeback crossing");
+    if (last_op(4, line) != RESP_WRITEBACK_ACK || last_op(5, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail("writeback crossing: wrong responses");
+    end
+    settle("writeback crossing");
+
+    // UPGRADE THAT LOST ITS COPY
+    line = make_line(3, 22, 4);
+    request(6, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(7, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    delayed = prepare(6, line, OP_UPGRADE);
+    request(8, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "invalidation of both sharers");
+    if (cores.holds_line(6, line)) begin
+      fail("upgrade that lost its copy: core 6 kept its copy");
+    end
+    since = cycle;
+    offers.push_back(delayed);
+    wait_response(6, line, since, 300, "upgrade that lost its copy");
+    if (last_op(6, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail("upgrade that lost its copy: no exclusive grant");
+    end
+    settle("upgrade that lost its copy");
+
+    // UPGRADE BY A SHARER AND READ-EXCLUSIVE BY A NON-HOLDER
+    line = make_line(0, 23, 5);
+    request(9, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(10, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    since = cycle;
+    void'(send(9, line, OP_UPGRADE));
+    void'(send(11, line, OP_READ_EXCLUSIVE));
+    wait_response(9, line, since, 300, "upgrade against read-exclusive");
+    wait_response(11, line, since, 300, "upgrade against read-exclusive");
+    if (last_op(9, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail("upgrade against read-exclusive: the upgrade was not granted");
+    end
+    if (last_op(11, line) == RESP_RETRY) begin
+      request_until_granted(11, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "read-exclusive after retry");
+    end
+    settle("upgrade against read-exclusive");
+
+    // INVALIDATION MEETS A GRANT HELD BY RESP_READY LOW
+    line = make_line(1, 24, 6);
+    resp_mode = 3;
+    since = cycle;
+    void'(send(12, line, OP_READ_SHARED));
+    tick(15);
+    void'(send(13, line, OP_READ_EXCLUSIVE));
+    tick(60);
+    if (snoop_seen.exists(line) && snoop_seen[line] >= since) begin
+      fail("snoop fence: the invalidation left before the grant it follows");
+    end
+    resp_mode = 0;
+    wait_response(13, line, since, 300, "snoop fence");
+    if (last_op(12, line) != RESP_GRANT_SHARED || last_op(13, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail("snoop fence: wrong responses");
+    end
+    settle("snoop fence");
+
+    // NOTICE RACES A DIRECTED EVICTION WITH SNOOP_READY LOW
+    for (int w = 0; w < WAYS; w++) begin
+      request(20 + w, make_line(3, 30, 16'h100 + w), OP_READ_SHARED, RESP_GRANT_SHARED, "fill a set");
+    end
+    line = make_line(3, 30, 16'h100);
+    snoop_mode = 3;
+    since = cycle;
+    void'(send(30, make_line(3, 30, 16'h108), OP_READ_EXCLUSIVE));
+    tick(20);
+    void'(send(20, line, OP_EVICT_NOTICE));
+    tick(60);
+    if (cores.last_response_cycle.exists(cores.record_key(30, make_line(3, 30, 16'h108)))) begin
+      fail("eviction completed before its snoop left");
+    end
+    snoop_mode = 0;
+    wait_response(30, make_line(3, 30, 16'h108), since, 300, "notice races an eviction");
+    request(20, line, OP_READ_SHARED, RESP_GRANT_SHARED, "read of the evicted line");
+    settle("notice races an eviction");
+
+    // RANDOM RACES
+    make_pool(1, 3, 40);
+    cores.delivery_jitter = 4;
+    cores.ack_jitter = 3;
+    start_traffic(100);
+    tick(2500);
+  endtask
+
+  // EVICTIONS
+  task automatic test_evictions();
+    int tags [17];
+    int holder [int];
+    longint since;
+    for (int t = 0; t < 17; t++) begin
+      tags[t] = make_line(1, 40, 16'h300 + t);
+    end
+
+    // A FULL SET WITH COUNTS 3 1 1 2 1 1 1 1
+    request(1, tags[0], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    request(2, tags[0], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    request(3, tags[0], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    request(4, tags[1], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    request(5, tags[2], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "fill");
+    request(6, tags[3], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    request(7, tags[3], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    for (int t = 4; t < 8; t++) begin
+      request(4 + t, tags[t], OP_READ_SHARED, RESP_GRANT_SHARED, "fill");
+    end
+    for (int c = 1; c < 12; c++) begin
+      cores.hold[c] = 1;
+    end
+
+    // EVERY MISS EVICTS ANOTHER WAY
+    since = cycle;
+    void'(send(50, tags[8], OP_READ_SHARED));
+    tick(30);
+    void'(send(51, tags[8], OP_READ_EXCLUSIVE));
+    wait_response(51, tags[8], since, 200, "tag being installed");
+    if (last_op(51, tags[8]) != RESP_RETRY) begin
+      fail("a miss on a tag being installed was not retried");
+    end
+    for (int t = 9; t < 16; t++) begin
+      void'(send(43 + t, tags[t], t % 2 ? OP_READ_EXCLUSIVE : OP_READ_SHARED));
+      tick(12);
+    end
+    since = cycle;
+    void'(send(60, tags[16], OP_READ_SHARED));
+    wait_response(60, tags[16], since, 200, "all ways pending");
+    if (last_op(60, tags[16]) != RESP_RETRY) begin
+      fail("a miss with every way pending was not retried");
+    end
+    for (int t = 9; t < 16; t++) begin
+      if (cores.last_response_cycle.exists(cores.record_key(43 + t, tags[t]))) begin
+        fail($sformatf("miss %0d answered while its victim was held", t));
+      end
+    end
+    for (int c = 1; c < 12; c++) begin
+      cores.hold[c] = 0;
+    end
+    settle("full set");
+    for (int t = 8; t < 16; t++) begin
+      if (cores.holder_count(tags[t]) != 1) begin
+        fail($sformatf("line %0d was not installed by its eviction", t));
+      end
+    end
+
+    // REPEATED MISSES TO ONE SET
+    pool.delete();
+    for (int t = 0; t < 14; t++) begin
+      pool.push_back(make_line(2, 41, 16'h400 + t));
+      pool.push_back(make_line(0, 41, 16'h400 + t));
+    end
+    cores.delivery_jitter = 6;
+    cores.ack_jitter = 2;
+    start_traffic(100);
+    tick(3000);
+    settle("repeated misses");
+    cores.delivery_jitter = 1;
+    resp_mode = 1;
+    snoop_mode = 1;
+    start_traffic(100);
+    tick(1500);
+    resp_mode = 0;
+    snoop_mode = 0;
+  endtask
+
+  // EXHAUSTION
+  task automatic test_exhaustion();
+    int lines [IDS_PER_BANK + 1];
+    int retried;
+    longint since;
+
+    // EVERY ID OF BANK 2
+    // Cores 0 to 7 own the lines and hold back their snoops.
+    for (int i = 0; i <= IDS_PER_BANK; i++) begin
+      lines[i] = make_line(2, 50 + i, 16'h10);
+      request(i % 8, lines[i], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owners");
+    end
+    for (int c = 0; c < 8; c++) begin
+      cores.hold[c] = 1;
+    end
+    for (int i = 0; i < IDS_PER_BANK; i++) begin
+      void'(send(8 + i % 48, lines[i], OP_READ_EXCLUSIVE));
+    end
+    tick(40 + 4 * IDS_PER_BANK);
+    request(60, lines[IDS_PER_BANK], OP_READ_EXCLUSIVE, RESP_RETRY, "no free id");
+    request(61, make_line(2, 100, 16'h10), OP_READ_SHARED, RESP_GRANT_SHARED, "hit with no free id");
+    for (int i = 0; i < IDS_PER_BANK; i++) begin
+      if (cores.last_response_cycle.exists(cores.record_key(8 + i % 48, lines[i]))) begin
+        fail($sformatf("transaction %0d completed while its owner held the snoop", i));
+      end
+    end
+    for (int c = 0; c < 8; c++) begin
+      cores.hold[c] = 0;
+    end
+    settle("ids released");
+    request(60, lines[IDS_PER_BANK], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "after the ids came back");
+
+    // EVERY ID OF EVERY BANK, RELEASED UNDER FULL REQUEST LOAD
+    // Every completion then queues behind requests in the banks.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int i = 0; i <= IDS_PER_BANK; i++) begin
+        void'(send(0, make_line(b, 110 + i, 16'h30), OP_READ_SHARED));
+        void'(send(1, make_line(b, 110 + i, 16'h30), OP_READ_SHARED));
+      end
+    end
+    settle("shared by two cores");
+    cores.hold[0] = 1;
+    cores.hold[1] = 1;
+    for (int i = 0; i < IDS_PER_BANK; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send(2 + i % 56, make_line(b, 110 + i, 16'h30), OP_READ_EXCLUSIVE));
+      end
+    end
+    tick(40 + 8 * IDS_PER_BANK);
+    for (int b = 0; b < BANKS; b++) begin
+      request(60 + b, make_line(b, 110 + IDS_PER_BANK, 16'h30), OP_READ_EXCLUSIVE, RESP_RETRY,
+              "no free id in any bank");
+    end
+    make_pool(4, 8, 200);
+    start_traffic(100);
+    tick(20);
+    cores.hold[0] = 0;
+    cores.hold[1] = 0;
+    tick(300);
+    settle("ids released under load");
+    for (int b = 0; b < BANKS; b++) begin
+      request(60 + b, make_line(b, 110 + IDS_PER_BANK, 16'h30), OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE,
+              "after the ids came back");
+    end
+
+    // SNOOP ENTRIES
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = make_line(3, 60 + i, 16'h20);
+      request(i, lines[i], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owners");
+    end
+    snoop_mode = 3;
+    since = cycle;
+    for (int i = 0; i < 16; i++) begin
+      void'(send(20 + i, lines[i], OP_READ_EXCLUSIVE));
+    end
+    tick(150);
+    retried = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (last_op(20 + i, lines[i]) == RESP_RETRY) begin
+        retried++;
+      end
+    end
+    if (retried == 0) begin
+      fail("no retry with the snoop port stopped and 16 invalidations in one bank");
+    end
+    snoop_mode = 0;
+    settle("snoop entries released");
+    for (int i = 0; i < 16; i++) begin
+      if (last_op(20 + i, lines[i]) == RESP_RETRY) begin
+        request_until_granted(20 + i, lines[i], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "after the snoop port resumed");
+      end
+    end
+    settle("recovery");
+    $display("exhaustion: %0d of 16 requests retried for snoop entries", retried);
+
+    // EVERY COUNTER WITH TWENTY ACKNOWLEDGMENTS
+    // The network holds every acknowledgment until all the broadcasts have
+    // left, so each id of each bank is in flight at once. The backlog then
+    // leaves eight a cycle, first grouped by transaction, then shuffled.
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 20; k++) begin
+        for (int i = 0; i < IDS_PER_BANK; i++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            void'(send((i + 3 * k) % CORES, make_line(b, 150 + i, 16'h50 + round), OP_READ_SHARED));
+          end
+        end
+      end
+      settle("twenty sharers");
+      cores.ack_backlog = 20 * OUTSTANDING;
+      cores.ack_shuffle = round;
+      for (int i = 0; i < IDS_PER_BANK; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          void'(send((i + 60) % CORES, make_line(b, 150 + i, 16'h50 + round), OP_READ_EXCLUSIVE));
+        end
+      end
+      wait_quiet(4000, "twenty acknowledgments each");
+      cores.ack_backlog = 0;
+      cores.ack_shuffle = 0;
+      check_truth("twenty acknowledgments each");
+    end
+
+    // EVERY BANK AT ONCE
+    make_pool(2, 10, 100);
+    snoop_mode = 1;
+    resp_mode = 1;
+    cores.delivery_jitter = 8;
+    start_traffic(100);
+    tick(2000);
+    snoop_mode = 0;
+    resp_mode = 0;
+  endtask
+
+  // DUPLICATED ACKNOWLEDGMENTS
+  task automatic test_duplicate_ack();
+    int line;
+    ack_t ack;
+    logic [7:0] result;
+
+    // ONE EXPECTED, TWO ARRIVE TOGETHER
+    line = make_line(0, 70, 1);
+    request(1, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owner");
+    cores.duplicate_acks = 1;
+    request(2, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "duplicated acknowledgment");
+    settle("duplicated acknowledgment");
+    if (!board.excess_error) begin
+      fail("the duplicate did not arrive in the cycle of the first");
+    end
+    expect_status("excess acknowledgment");
+    ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h02);
+    board.excess_error = 0;
+    expect_status("excess cleared");
+
+    // THREE EXPECTED, FOUR ARRIVE
+    line = make_line(1, 71, 2);
+    request(3, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(4, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    request(5, line, OP_READ_SHARED, RESP_GRANT_SHARED, "sharer");
+    cores.duplicate_acks = 1;
+    request(6, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "duplicated broadcast acknowledgment");
+    settle("duplicated broadcast acknowledgment");
+
+    // ACKNOWLEDGMENTS OF IDS NOT IN FLIGHT
+    ack.id = 7'(IDS_PER_BANK + 5);
+    ack.core = 6'd9;
+    ack.due = cycle + 1;
+    cores.acks.push_back(ack);
+    ack.id = OUTSTANDING < 128 ? 7'(OUTSTANDING + 3) : 7'(3 * IDS_PER_BANK + 7);
+    cores.acks.push_back(ack);
+    tick(5);
+    expect_status("idle and excess acknowledgments");
+    ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h04);
+    board.idle_error = 0;
+    expect_status("idle cleared");
+    ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h02);
+    board.excess_error = 0;
+    expect_status("both cleared");
+
+    // BOTH AT ONCE, CLEARED TOGETHER
+    ack.id = 7'(2 * IDS_PER_BANK + 9);
+    ack.due = cycle + 1;
+    cores.acks.push_back(ack);
+    line = make_line(2, 72, 3);
+    request(7, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "owner");
+    cores.duplicate_acks = 1;
+    request(8, line, OP_UPGRADE, RESP_GRANT_EXCLUSIVE, "upgrade with a duplicate");
+    settle("both errors");
+    expect_status("both errors");
+    ring_write(RING_ADDR_ERROR_CLEAR, 8'h06, result);
+    if (result != RING_RESULT_OK) begin
+      ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h06);
+    end
+    board.idle_error = 0;
+    board.excess_error = 0;
+    expect_status("both cleared together");
+
+    // IDS REUSED AFTERWARDS COMPLETE NORMALLY
+    make_pool(2, 10, 0);
+    cores.delivery_jitter = 2;
+    start_traffic(80);
+    tick(1500);
+  endtask
+
+  // READIES TOGGLING
+  task automatic test_ready_toggle();
+    make_pool(3, 10, 0);
+    reserved_percent = 2;
+    cores.delivery_jitter = 1;
+    resp_mode = 2;
+    snoop_mode = 2;
+    start_traffic(100);
+    tick(2500);
+    snoop_opposite = 1;
+    tick(2000);
+    resp_mode = 1;
+    snoop_mode = 1;
+    tick(1000);
+    resp_mode = 0;
+    snoop_mode = 0;
+  endtask
+
+  // CONTROL RING
+  task automatic expect_held(input string what);
+    longint taken_before;
+    taken_before = accepted;
+    for (int i = 0; i < 200; i++) begin
+      tick(1);
+      if (req_ready) begin
+        fail($sformatf("%s: req_ready high with accept enable 0", what));
+        break;
+      end
+    end
+    if (accepted != taken_before) begin
+      fail($sformatf("%s: a request was taken with accept enable 0", what));
+    end
+  endtask
+
+  task automatic test_ring();
+    logic [7:0] data;
+    logic [7:0] result;
+    logic [7:0] frame [4];
+    bit lost;
+    int line;
+    int hops [7] = '{1, 2, 5, 30, 61, 62, 63};
+
+    // REGISTERS
+    expect_register(RING_ADDR_ID, RING_ID_VALUE, "ID");
+    expect_register(RING_ADDR_CONTROL, 8'h01, "CONTROL after reset");
+    expect_register(RING_ADDR_STATUS, 8'h01, "STATUS after reset");
+    ring_read(RING_ADDR_ERROR_CLEAR, data, result);
+    if (data !== 8'h00) begin
+      fail($sformatf("ERROR_CLEAR reads %h", data));
+    end
+    for (int address = 4; address < 256; address += 37) begin
+      ring_read(8'(address), data, result);
+      if (result !== RING_RESULT_UNKNOWN || data !== 8'h00) begin
+        fail($sformatf("read of register %h: data %h result %h", address, data, result));
+      end
+    end
+    ring_write(RING_ADDR_ID, 8'h55, result);
+    if (result !== RING_RESULT_UNKNOWN) begin
+      fail($sformatf("write to ID: result %h", result));
+    end
+    ring_write(RING_ADDR_STATUS, 8'hFF, result);
+    if (result !== RING_RESULT_UNKNOWN) begin
+      fail($sformatf("write to STATUS: result %h", result));
+    end
+    ring_write(8'h9C, 8'hFF, result);
+    if (result !== RING_RESULT_UNKNOWN) begin
+      fail($sformatf("write to register 9C: result %h", result));
+    end
+    expect_register(RING_ADDR_ID, RING_ID_VALUE, "ID after writes");
+    expect_status("STATUS after writes");
+
+    // ACCEPT ENABLE
+    ring_write_done(RING_ADDR_CONTROL, 8'h80);
+    tick(60);
+    expect_register(RING_ADDR_CONTROL, 8'h00, "CONTROL cleared");
+    line = make_line(1, 80, 1);
+    void'(send(1, line, OP_READ_SHARED));
+    expect_held("accept enable 0");
+    ring_write_done(RING_ADDR_CONTROL, 8'hFF);
+    wait_response(1, line, cycle, 200, "accept enable 1");
+    tick(60);
+    expect_register(RING_ADDR_CONTROL, 8'h01, "CONTROL set");
+
+    // DRAIN WITH ACCEPT ENABLE 0
+    make_pool(2, 8, 0);
+    resp_mode = 1;
+    snoop_mode = 1;
+    cores.delivery_jitter = 4;
+    start_traffic(100);
+    tick(300);
+    ring_write_done(RING_ADDR_CONTROL, 8'h00);
+    tick(60);
+    traffic_on = 0;
+    tick(400);
+    if (!board.drained()) begin
+      fail("the slice did not drain with accept enable 0");
+    end
+    expect_held("drain");
+    resp_mode = 0;
+    snoop_mode = 0;
+    ring_write_done(RING_ADDR_CONTROL, 8'h01);
+    settle("drain");
+
+    // A WRITE WHILE THE LAST ONE IS CARRIED
+    ring_write(RING_ADDR_CONTROL, 8'h00, result);
+    if (result !== RING_RESULT_OK) begin
+      fail($sformatf("first write: result %h", result));
+    end
+    ring_write(RING_ADDR_CONTROL, 8'h01, result);
+    if (result !== RING_RESULT_OK && result !== RING_RESULT_BUSY) begin
+      fail($sformatf("second write: result %h", result));
+    end
+    tick(80);
+    expect_register(RING_ADDR_CONTROL, result == RING_RESULT_OK ? 8'h01 : 8'h00, "write after busy");
+    ring_write_done(RING_ADDR_CONTROL, 8'h01);
+    tick(60);
+    expect_register(RING_ADDR_CONTROL, 8'h01, "CONTROL restored");
+
+    // FRAMES FOR OTHER NODES AND IDLE BYTES
+    foreach (hops[i]) begin
+      int hop;
+      hop = hops[i];
+      ring_frame({2'b10, 6'(hop)}, 8'hA5, 8'hC3, frame, lost);
+      if (lost || frame[0] !== {2'b10, hop == 63 ? 6'd63 : 6'(hop - 1)} || frame[2] !== 8'hC3 || frame[3] !== 8'h00) begin
+        fail($sformatf("frame with hop %0d returned %h %h %h %h", hop, frame[0], frame[1], frame[2], frame[3]));
+      end
+    end
+    ring_frame(8'hFF, 8'h01, 8'h00, frame, lost);
+    if (lost || frame[0] !== 8'hFF || frame[2] !== 8'h00) begin
+      fail("an answered frame was changed");
+    end
+    ring_frame(8'hC7, RING_ADDR_CONTROL, 8'h00, frame, lost);
+    tick(60);
+    expect_register(RING_ADDR_CONTROL, 8'h01, "write for another node");
+    ring_idle_noise = 1;
+    ring_tick(100);
+    ring_frame(8'h80, 8'h80, 8'h80, frame, lost);
+    if (lost || frame[3] !== RING_RESULT_UNKNOWN) begin
+      fail("frame with bit 7 set in its address");
+    end
+    ring_idle_noise = 0;
+
+    // STATUS DURING TRAFFIC
+    make_pool(4, 8, 0);
+    start_traffic(90);
+    for (int i = 0; i < 10; i++) begin
+      expect_register(RING_ADDR_STATUS, 8'h01, "STATUS during traffic");
+      expect_register(RING_ADDR_ID, RING_ID_VALUE, "ID during traffic");
+    end
+  endtask
+
+  // RESET RUNS
+  // Checks CONTROL, then sets it back to 1 and shows that requests flow
+  task automatic control_outcome(input bit allow_zero, input bit allow_one, input string what);
+    logic [7:0] data;
+    logic [7:0] result;
+    int line;
+    tick(80);
+    ring_read(RING_ADDR_CONTROL, data, result);
+    if (result !== RING_RESULT_OK || !(data === 8'h00 && allow_zero || data === 8'h01 && allow_one)) begin
+      fail($sformatf("%s: CONTROL reads %h result %h", what, data, result));
+    end
+    if (data === 8'h00) begin
+      expect_held(what);
+    end
+    ring_write_done(RING_ADDR_CONTROL, 8'h01);
+    line = make_line(cycle % 4, 200, cycle % 512);
+    request(2, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, what);
+    request(2, line, OP_WRITEBACK, RESP_WRITEBACK_ACK, what);
+  endtask
+
+  // A ring write of CONTROL to 0, with rst_n falling a number of core cycles
+  // after its command byte enters the ring
+  task automatic write_under_core_reset(input int offset, input bit both, input bit ring_first);
+    logic [7:0] result;
+    fork
+      begin
+        logic [7:0] frame [4];
+        bit lost;
+        ring_frame(8'hC0, RING_ADDR_CONTROL, 8'h00, frame, lost);
+      end
+      begin
+        while (ring_queue.size() == 0) begin
+          tick(1);
+        end
+        while (ring_queue.size() == 4) begin
+          @(ring_done);
+        end
+        tick(offset);
+        if (both) begin
+          fork
+            core_reset_pulse(16, 1);
+            begin
+              ring_reset_begin();
+              ring_tick(7);
+              if (!ring_first) begin
+                while (rst_n == 0) begin
+                  tick(1);
+                end
+              end
+              ring_reset_end();
+            end
+          join
+        end
+        else begin
+          core_reset_pulse(16, 1);
+        end
+      end
+    join
+    wait_sweep();
+    wait_ring_ready();
+  endtask
+
+  task automatic test_reset_core();
+    logic [7:0] data;
+    logic [7:0] result;
+    make_pool(3, 10, 0);
+    cores.delivery_jitter = 2;
+
+    // MID-TRAFFIC
+    for (int i = 0; i < 4; i++) begin
+      start_traffic(90);
+      tick(200 + $urandom_range(400));
+      junk_acks = 1;
+      junk_requests = 1;
+      if (i == 3) begin
+        core_reset_begin();
+        tick(4);
+        ring_read(RING_ADDR_CONTROL, data, result);
+        if (data !== 8'h01 || rst_n) begin
+          fail($sformatf("CONTROL read during the core reset: %h", data));
+        end
+        while (cycle < reset_fall + 60) begin
+          tick(1);
+        end
+        core_reset_end(1);
+      end
+      else begin
+        core_reset_pulse(16, 1);
+        if (i == 0) begin
+          tick(80);
+          expect_register(RING_ADDR_STATUS, 8'h00, "during the sweep");
+          expect_register(RING_ADDR_CONTROL, 8'h01, "during the sweep");
+        end
+      end
+      wait_sweep();
+      settle("after the core reset");
+      expect_status("after the core reset");
+      expect_register(RING_ADDR_CONTROL, 8'h01, "after the core reset");
+    end
+
+    // A WRITE ISSUED DURING THE RESET IS CARRIED OUT AFTER IT
+    fork
+      begin
+        core_reset_begin();
+        tick(59);
+        core_reset_end(0);
+      end
+      begin
+        tick(2);
+        ring_write_done(RING_ADDR_CONTROL, 8'h00);
+      end
+    join
+    wait_sweep();
+    control_outcome(1, 0, "write during the core reset");
+
+    // A WRITE CARRIED OUT BEFORE THE RESET IS UNDONE
+    ring_write_done(RING_ADDR_CONTROL, 8'h00);
+    tick(80);
+    expect_register(RING_ADDR_CONTROL, 8'h00, "before the core reset");
+    core_reset_pulse(16, 0);
+    wait_sweep();
+    control_outcome(0, 1, "write undone by the core reset");
+
+    // IN EACH CYCLE OF A RING WRITE
+    for (int offset = 0; offset < 48; offset++) begin
+      write_under_core_reset(offset, 0, 0);
+      control_outcome(1, 1, $sformatf("core reset %0d cycles into a ring write", offset));
+    end
+    start_traffic(90);
+    tick(500);
+  endtask
+
+  task automatic test_reset_ring();
+    logic [7:0] data;
+    logic [7:0] result;
+    logic [7:0] frame [4];
+    bit lost;
+    make_pool(3, 10, 0);
+    cores.delivery_jitter = 2;
+
+    // MID-TRAFFIC, FIRST FRAME IN THE THIRD CYCLE
+    for (int i = 0; i < 3; i++) begin
+      start_traffic(90);
+      tick(100 + $urandom_range(200));
+      ring_idle_noise = 1;
+      ring_reset_begin();
+      ring_tick(2);
+      ring_queue.push_back(8'h80);
+      ring_queue.push_back(RING_ADDR_ID);
+      ring_queue.push_back(8'h00);
+      ring_queue.push_back(8'h00);
+      ring_tick(5);
+      ring_reset_end();
+      ring_tick(1);
+      ring_idle_noise = 0;
+      ring_read(i == 0 ? RING_ADDR_ID : RING_ADDR_CONTROL, data, result);
+      if (result !== RING_RESULT_OK || i == 0 && data !== RING_ID_VALUE || i > 0 && data !== 8'h00 && data !== 8'h01) begin
+        fail($sformatf("first frame after the ring reset: data %h result %h", data, result));
+      end
+      wait_ring_ready();
+      tick(80);
+      expect_register(RING_ADDR_CONTROL, 8'h01, "CONTROL kept over the ring reset");
+      expect_status("after the ring reset");
+    end
+
+    // IN EACH RING CYCLE OF A RING WRITE
+    for (int offset = -3; offset < 16; offset++) begin
+      if (offset < 0) begin
+        fork
+          begin
+            ring_reset_begin();
+            ring_tick(7);
+            ring_reset_end();
+          end
+          begin
+            ring_tick(4 + offset);
+            ring_frame(8'hC0, RING_ADDR_CONTROL, 8'h00, frame, lost);
+            if (!lost) begin
+              fail("a frame was served during the ring reset");
+            end
+          end
+        join
+      end
+      else begin
+        fork
+          ring_frame(8'hC0, RING_ADDR_CONTROL, 8'h00, frame, lost);
+          begin
+            while (ring_queue.size() == 0) begin
+              ring_tick(1);
+            end
+            while (ring_queue.size() == 4) begin
+              @(ring_done);
+            end
+            ring_tick(offset);
+            ring_reset_begin();
+            ring_tick(7);
+            ring_reset_end();
+          end
+        join
+      end
+      wait_ring_ready();
+      control_outcome(offset >= 0, offset < 12, $sformatf("ring reset %0d ring cycles into a ring write", offset));
+    end
+    start_traffic(90);
+    tick(500);
+  endtask
+
+  task automatic test_reset_both();
+    make_pool(3, 10, 0);
+    cores.delivery_jitter = 2;
+
+    // RANDOM STARTS
+    for (int i = 0; i < 6; i++) begin
+      int gap;
+      start_traffic(90);
+      ring_idle_noise = 1;
+      tick(100 + $urandom_range(400));
+      gap = $urandom_range(30);
+      junk_acks = 1;
+      fork
+        begin
+          tick(i % 2 ? gap : 0);
+          core_reset_pulse(16, 1);
+        end
+        begin
+          tick(i % 2 ? 0 : gap);
+          ring_reset_begin();
+          ring_tick(7);
+          ring_reset_end();
+        end
+      join
+      ring_idle_noise = 0;
+      wait_sweep();
+      wait_ring_ready();
+      settle("after both resets");
+      expect_status("after both resets");
+      control_outcome(0, 1, "after both resets");
+    end
+
+    // IN EACH CYCLE OF A RING WRITE
+    for (int offset = 0; offset < 40; offset += 1) begin
+      write_under_core_reset(offset, 1, offset % 2);
+      control_outcome(1, 1, $sformatf("both resets %0d cycles into a ring write", offset));
+    end
+    start_traffic(90);
+    tick(500);
+  endtask
+
+  // MAIN
+  initial begin
+    logic [7:0] data;
+    logic [7:0] result;
+    errors = 0;
+    cycle = 0;
+    ring_cycle = 0;
+    seed = 1;
+    cycle_limit = 400000;
+    fill_marker_cycle = -1;
+    fill_latency = -1;
+    fill_history[0] = '0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    board = new();
+    cores = new();
+    traffic_on = 0;
+    traffic_percent = 0;
+    phase_on = 0;
+    junk_acks = 0;
+    junk_requests = 0;
+    snoop_opposite = 0;
+    first_access_wanted = 0;
+    ring_idle_noise = 0;
+    resp_pending = 0;
+    snoop_pending = 0;
+    accepted = 0;
+    rx_count = 0;
+    phase_accepts = 0;
+    phase_acks = 0;
+    phase_snoops = 0;
+    resp_mode = 0;
+    snoop_mode = 0;
+    reserved_percent = 0;
+    in_position = 0;
+    out_position = 0;
+    for (int i = 0; i < 4; i++) begin
+      predict_known[i] = 0;
+    end
+
+    // POWER-UP RESET
+    core_reset = 1;
+    reset_fall = 0;
+    reset_rise = -1;
+    ring_reset = 1;
+    ring_fall = 0;
+    ring_rise = -1;
+    ring_tick(10);
+    ring_reset_end();
+    tick(4);
+    core_reset_end(0);
+    wait_sweep();
+    wait_ring_ready();
+    if (!req_ready) begin
+      fail("req_ready low after the power-up sweep");
+    end
+    expect_register(RING_ADDR_ID, RING_ID_VALUE, "power-up");
+    expect_status("power-up");
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "races": test_races();
+      "evictions": test_evictions();
+      "exhaustion": test_exhaustion();
+      "duplicate_ack": test_duplicate_ack();
+      "ready_toggle": test_ready_toggle();
+      "ring": test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+
+    // END OF RUN
+    settle("end of run");
+    expect_status("end of run");
+    errors += board.errors + cores.errors;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%s: %0d cycles, %0d requests, %0d responses (%0d retries), %0d snoops, %0d lane acknowledgments, %0d transactions, %0d settled late, %0d retries for resources",
+             test_name, cycle, accepted, board.responses, board.retries, board.snoops, board.lane_acks,
+             board.txn_started, board.ambiguous, board.resource_retries);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
