@@ -62,7 +62,7 @@ First review
      - An extra acknowledgment wraps the 7-bit counter to 127 and hangs the transaction silently.
      - medium
      - Excess matches hold the counter at zero and set a sticky error; ready-to-complete is latched at zero.
-     - bench ``test=exhaustion``: duplicated acknowledgment, STATUS read over the ring
+     - bench ``test=duplicate_ack``: duplicated acknowledgment, STATUS read over the ring
    * - 10
      - ``ring_rst_n`` clears a hold register in the core's capture cycle; the core stores a mix.
      - medium
@@ -116,3 +116,35 @@ Second review
      - medium
      - No fix inside the slice is possible, because the lanes have no ready. The integration notes require the cores to drop the slice's lines and the network to drain before requests resume; CONTROL accept enable helps software hold the port closed. The bench's reset runs follow that rule.
      - bench reset runs
+
+Findings from the models and the bench
+--------------------------------------
+
+These were found while the design was built, by the protocol models and by
+the top-level bench, and changed the plan. They were checked the same way as
+the review's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - Failing case
+     - Sev.
+     - Fix
+     - Covered by
+   * - M1
+     - A grant of X to core 1 waits in the engine's egress queue; core 0's read-exclusive of X marks its invalidation with one response ahead; a later grant of Y to core 1 from a bank leaves first and meets the mark, so the invalidation of X leaves ahead of the grant of X.
+     - high
+     - The fence keeps entered and left counts per egress source, and a snoop waits until every source has reached its mark.
+     - message model (variant ``COUNT_FENCE``: counterexample); bench ``test=races``
+   * - M2
+     - Completions for sets A and B are queued, A at the head and blocked by its set interlock; B's requester answers its grant at once and its new request issues ahead of B's completion, finding the line still pending.
+     - high
+     - The bank issues no request while any completion is queued, and a completion reaches the bank's queue before its grant can bring a new request there.
+     - pipeline model (variant ``PASS_COMPLETION``: counterexample); bench ``test=races``
+   * - M3
+     - Core 1 shares X, sends an upgrade and then a notice for X; the upgrade is granted, the notice frees the way, and core 1 holds X exclusive in a line the directory has dropped.
+     - high
+     - Core obligation 5: no notice or writeback for a line while the core's own request for it is outstanding.
+     - message model (variant ``NOTICE_DURING_REQUEST``: counterexample); bench assertion in the core model

@@ -221,6 +221,14 @@ set per cycle in all four macros, and then raises ``ready``.
 Engine
 ------
 
+The lane register holds each acknowledgment's id predecoded into two one-hot
+halves, the valid with the low three bits and the high four bits alone, so a
+counter's match is one AND gate. The predecode is one gate level between the
+engine's lane pins and that register, inside the 300 ps that the 700 ps lane
+budget leaves, and it is the only logic ahead of a port register in the
+design. Each counter registers its excess flag, and the sticky error bit
+follows one cycle later.
+
 A start initializes its transaction's counter with the expected count the cycle
 it arrives and queues its snoop in the bank's snoop queue. A round robin hands
 one snoop a cycle to the snoop fence, writes the transaction's record into the

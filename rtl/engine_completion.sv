@@ -43,37 +43,63 @@ module engine_completion
   logic                                    payload_clk;
 
   // ROUND ROBIN INSIDE EACH BANK
-  // Ids above the last one served go first. Both searches are prefix ORs in log steps.
+  // Ids above the last one served go first. Each search works in groups of
+  // four ids: the first group with a ready id, then the first id in it. No
+  // signal spans the prefix of every id, which synthesis would otherwise
+  // rebuild as one long chain.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-    logic [IDS_PER_BANK-1:0]   bank_ready;
-    logic [IDS_PER_BANK-1:0]   above_last;
-    logic [IDS_PER_BANK-1:0]   upper_ready;
-    logic [IDS_PER_BANK-1:0]   seen_all;
-    logic [IDS_PER_BANK-1:0]   seen_upper;
-    logic [IDS_PER_BANK-1:0]   first_all;
-    logic [IDS_PER_BANK-1:0]   first_upper;
-    logic                      any_upper;
-    logic [IDS_PER_BANK-1:0]   first;
-    logic [IDS_PER_BANK-1:0]   seen;
-    logic [LOCAL_ID_WIDTH-1:0] local_id;
+    localparam int GROUPS = (IDS_PER_BANK + 3) / 4;
+
+    logic [IDS_PER_BANK-1:0]    bank_ready;
+    logic [IDS_PER_BANK-1:0]    above_last;
+    logic [1:0][GROUPS*4-1:0]   search;         // all ready ids, ready ids above the last served
+    logic [1:0][GROUPS-1:0]     group_any;
+    logic [1:0][GROUPS-1:0]     group_first;
+    logic [1:0][GROUPS*4-1:0]   search_first;
+    logic                       any_upper;
+    logic [GROUPS*4-1:0]        padded_first;
+    logic [GROUPS-1:0]          chosen_group;
+    logic [GROUPS*4-1:0]        above_first;
+    logic [IDS_PER_BANK-1:0]    first;
+    logic [LOCAL_ID_WIDTH-1:0]  local_id;
 
     assign bank_ready = ready[bank*IDS_PER_BANK +: IDS_PER_BANK];
-    assign upper_ready = bank_ready & above_last;
+    assign search[0] = (GROUPS*4)'(bank_ready);
+    assign search[1] = (GROUPS*4)'(bank_ready & above_last);
 
     always_comb begin
-      seen_all = bank_ready;
-      seen_upper = upper_ready;
-      for (int level = 0; level < $clog2(IDS_PER_BANK); level++) begin
-        seen_all = seen_all | (seen_all << (1 << level));
-        seen_upper = seen_upper | (seen_upper << (1 << level));
+      for (int side = 0; side < 2; side++) begin
+        for (int group = 0; group < GROUPS; group++) begin
+          group_any[side][group] = |search[side][group*4 +: 4];
+        end
+        for (int group = 0; group < GROUPS; group++) begin
+          group_first[side][group] = group_any[side][group] & ~(|(group_any[side] & GROUPS'((1 << group) - 1)));
+        end
+        for (int index = 0; index < GROUPS * 4; index++) begin
+          search_first[side][index] = search[side][index] & group_first[side][index / 4];
+          for (int position = (index / 4) * 4; position < index; position++) begin
+            search_first[side][index] = search_first[side][index] & ~search[side][position];
+          end
+        end
       end
     end
 
-    assign first_all = bank_ready & ~(seen_all << 1);
-    assign first_upper = upper_ready & ~(seen_upper << 1);
-    assign any_upper = seen_upper[IDS_PER_BANK-1];
-    assign first = any_upper ? first_upper : first_all;
-    assign seen = any_upper ? seen_upper : seen_all;
+    assign any_upper = |group_any[1];
+    assign padded_first = any_upper ? search_first[1] : search_first[0];
+    assign first = padded_first[IDS_PER_BANK-1:0];
+
+    // Ids above the one chosen, for the next search.
+    always_comb begin
+      for (int group = 0; group < GROUPS; group++) begin
+        chosen_group[group] = |padded_first[group*4 +: 4];
+      end
+      for (int index = 0; index < GROUPS * 4; index++) begin
+        above_first[index] = |(chosen_group & GROUPS'((1 << (index / 4)) - 1));
+        for (int position = (index / 4) * 4; position < index; position++) begin
+          above_first[index] = above_first[index] | padded_first[position];
+        end
+      end
+    end
 
     always_comb begin
       local_id = '0;
@@ -82,7 +108,7 @@ module engine_completion
       end
     end
 
-    assign request[bank] = seen_all[IDS_PER_BANK-1] & bank_ok[bank];
+    assign request[bank] = (|group_any[0]) & bank_ok[bank];
     assign first_local_id[bank] = local_id;
     assign complete[bank*IDS_PER_BANK +: IDS_PER_BANK] = first & {IDS_PER_BANK{grant[bank]}};
 
@@ -90,7 +116,7 @@ module engine_completion
       if (!rst_n) begin
         above_last <= '0;
       end else if (grant[bank]) begin
-        above_last <= seen << 1;
+        above_last <= above_first[IDS_PER_BANK-1:0];
       end
     end
 

@@ -15,55 +15,89 @@ module engine_counter
   output logic                   idle
 );
 
-  localparam int HIT_WIDTH = $clog2(LANES + 1);
-  localparam int PAIRS = LANES / 2;
+  localparam int LOW_WIDTH = 4;                 // holds the eight lanes and the notice
+  localparam int HIGH_WIDTH = COUNT_WIDTH - LOW_WIDTH;
 
   logic [COUNT_WIDTH-1:0] count;
   logic                   active;
   logic                   sent;
-  logic [PAIRS-1:0][1:0]  pair_hits;
-  logic [HIT_WIDTH-1:0]   hits;
-  logic                   no_notice;
-  logic [COUNT_WIDTH:0]   remaining;
+  logic [2:0][2:0]        triple;
+  logic [2:0]             ones;
+  logic [2:0]             twos;
+  logic                   ones_carry;
+  logic                   twos_sum;
+  logic                   twos_carry;
+  logic                   fours;
+  logic [LOW_WIDTH-1:0]   hits;
+  logic [LOW_WIDTH-1:0]   count_low;
+  logic [HIGH_WIDTH-1:0]  count_high;
+  logic                   high_zero;
+  logic [HIGH_WIDTH-1:0]  high_less;
+  logic                   below;
+  logic                   reached;
+  logic [LOW_WIDTH-1:0]   low_left;
   logic                   borrow;
   logic                   drained;
+  logic [HIGH_WIDTH-1:0]  high_if_below;
+  logic [HIGH_WIDTH-1:0]  high_if_not;
+  logic [COUNT_WIDTH-1:0] count_next;
   logic                   sent_next;
 
   // HITS THIS CYCLE
-  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_pair
-    assign pair_hits[pair] = {1'b0, lane_match[2*pair]} + {1'b0, lane_match[2*pair+1]};
+  // The eight lanes and the notice are summed by a tree of full adders
+  // rather than a chain, to keep the counter loop short.
+  assign triple[0] = lane_match[2:0];
+  assign triple[1] = lane_match[5:3];
+  assign triple[2] = {notice_match, lane_match[7:6]};
+
+  for (genvar group = 0; group < 3; group++) begin : g_group
+    assign ones[group] = ^triple[group];
+    assign twos[group] = (triple[group][0] & triple[group][1]) | (triple[group][0] & triple[group][2]) | (triple[group][1] & triple[group][2]);
   end
 
-  always_comb begin
-    hits = '0;
-    for (int pair = 0; pair < PAIRS; pair++) begin
-      hits = hits + HIT_WIDTH'(pair_hits[pair]);
-    end
-  end
+  assign hits[0] = ^ones;
+  assign ones_carry = (ones[0] & ones[1]) | (ones[0] & ones[2]) | (ones[1] & ones[2]);
+  assign twos_sum = ^twos;
+  assign twos_carry = (twos[0] & twos[1]) | (twos[0] & twos[2]) | (twos[1] & twos[2]);
+  assign hits[1] = ones_carry ^ twos_sum;
+  assign fours = ones_carry & twos_sum;
+  assign hits[2] = twos_carry ^ fours;
+  assign hits[3] = twos_carry & fours;
 
-  // The notice enters as the borrow of the subtraction.
-  assign no_notice = ~notice_match;
-  assign remaining = {1'b0, count} + ~(COUNT_WIDTH + 1)'(hits) + (COUNT_WIDTH + 1)'(no_notice);
-  assign borrow = remaining[COUNT_WIDTH];
-  assign drained = borrow | (remaining[COUNT_WIDTH-1:0] == '0);
+  // COMPARE AND SUBTRACT
+  // The hits reach only the low four bits. The high bits take the decrement
+  // that is prepared from the count register, selected by the borrow.
+  assign count_low = count[LOW_WIDTH-1:0];
+  assign count_high = count[COUNT_WIDTH-1:LOW_WIDTH];
+  assign high_zero = (count_high == '0);
+  assign high_less = high_zero ? '0 : count_high - HIGH_WIDTH'(1);
 
-  // ERRORS
-  assign excess = active & borrow;
-  assign idle = ~active & ((|lane_match) | notice_match);
+  assign below = (count_low < hits);
+  assign reached = (count_low <= hits);
+  assign low_left = count_low - hits;
+
+  assign borrow = high_zero & below;
+  assign drained = high_zero & reached;
 
   // COUNT
-  // More hits than the count left hold it at zero, and the excess error reports them.
+  // More hits than the count left hold it at zero, and the excess error
+  // reports them. A start wins over the hits, so it is folded into both high
+  // choices ahead of the late select.
+  assign high_if_below = start ? expected[COUNT_WIDTH-1:LOW_WIDTH] : high_less;
+  assign high_if_not = start ? expected[COUNT_WIDTH-1:LOW_WIDTH] : count_high;
+  assign count_next[COUNT_WIDTH-1:LOW_WIDTH] = below ? high_if_below : high_if_not;
+  assign count_next[LOW_WIDTH-1:0] = start ? expected[LOW_WIDTH-1:0] : (borrow ? '0 : low_left);
+
   always_ff @(posedge clk) begin
-    if (start) begin
-      count <= expected;
-    end else if (borrow) begin
-      count <= '0;
-    end else begin
-      count <= remaining[COUNT_WIDTH-1:0];
-    end
+    count <= count_next;
   end
 
+  // ERRORS
+  assign idle = ~active & ((|lane_match) | notice_match);
+
   // FLAGS
+  // The excess flag is registered next to its compare, and the sticky bit
+  // follows a cycle later.
   assign sent_next = sent | sent_set;
 
   always_ff @(posedge clk) begin
@@ -71,10 +105,12 @@ module engine_counter
       active <= 1'b0;
       sent <= 1'b0;
       ready <= 1'b0;
+      excess <= 1'b0;
     end else begin
       active <= start | (active & ~complete);
       sent <= ~start & sent_next;
       ready <= ~start & ~complete & (ready | (active & sent_next & drained));
+      excess <= active & borrow;
     end
   end
 

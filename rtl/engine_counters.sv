@@ -1,11 +1,15 @@
 // Acknowledgment counters of every transaction and the sticky error bits.
 module engine_counters
   import banting_pkg::*;
-(
+#(
+  parameter int LANE_LOWS = 8,                  // one-hot lines of the low id bits, valid included
+  parameter int LANE_HIGHS = 16                 // one-hot lines of the high id bits
+) (
   input  logic                              clk,
   input  logic                              rst_n,
-  input  logic [LANES-1:0]                  lane_valid,
-  input  logic [LANES*TXN_ID_WIDTH-1:0]     lane_id,
+  input  logic [LANES-1:0][LANE_LOWS-1:0]   lane_low,
+  input  logic [LANES-1:0][LANE_HIGHS-1:0]  lane_high,
+  input  logic [LANES-1:0]                  lane_out_of_range,
   input  logic [BANKS-1:0]                  start_valid,
   input  logic [BANKS-1:0]                  notice_valid,
   input  logic [BANKS*LOCAL_ID_WIDTH-1:0]   message_local_id,
@@ -19,39 +23,11 @@ module engine_counters
   output logic                              error_idle
 );
 
-  localparam int EXCESS_GROUPS = OUTSTANDING / 4;
-
-  logic [LANES-1:0][OUTSTANDING-1:0] lane_match;
-  logic [LANES-1:0]                  lane_out_of_range;
-  logic [OUTSTANDING-1:0]            sent_set;
-  logic [OUTSTANDING-1:0]            excess;
-  logic [OUTSTANDING-1:0]            idle;
-  logic [EXCESS_GROUPS-1:0]          excess_group;
-  logic [BANKS-1:0]                  idle_bank;
-  logic                              idle_lane;
-
-  // LANE DECODE
-  // Each lane id is decoded once, so a counter sees one match bit per lane.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic [TXN_ID_WIDTH-1:0] id;
-
-    assign id = lane_id[lane*TXN_ID_WIDTH +: TXN_ID_WIDTH];
-
-    engine_decode #(
-      .INDEX_WIDTH(TXN_ID_WIDTH),
-      .OUTPUTS(OUTSTANDING)
-    ) u_decode (
-      .valid(lane_valid[lane]),
-      .index(id),
-      .onehot(lane_match[lane])
-    );
-
-    if (OUTSTANDING < (1 << TXN_ID_WIDTH)) begin : g_range
-      assign lane_out_of_range[lane] = lane_valid[lane] & (id >= TXN_ID_WIDTH'(OUTSTANDING));
-    end else begin : g_full
-      assign lane_out_of_range[lane] = 1'b0;
-    end
-  end
+  logic [OUTSTANDING-1:0] sent_set;
+  logic [OUTSTANDING-1:0] excess;
+  logic [OUTSTANDING-1:0] idle;
+  logic [BANKS-1:0]       idle_bank;
+  logic                   idle_lane;
 
   // SENT DECODE
   engine_decode #(
@@ -94,8 +70,9 @@ module engine_counters
 
       logic [LANES-1:0] id_lane_match;
 
+      // The lane register holds each id as two one-hot halves, so a match is one AND.
       for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-        assign id_lane_match[lane] = lane_match[lane][ID];
+        assign id_lane_match[lane] = lane_high[lane][ID / LANE_LOWS] & lane_low[lane][ID % LANE_LOWS];
       end
 
       engine_counter u_counter (
@@ -114,17 +91,12 @@ module engine_counters
     end
   end
 
-  // ERROR COLLECTION
-  // The excess term ends the counter path, so it is ORed over only four ids before its register.
+  // IDLE COLLECTION
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      excess_group <= '0;
       idle_bank <= '0;
       idle_lane <= 1'b0;
     end else begin
-      for (int group = 0; group < EXCESS_GROUPS; group++) begin
-        excess_group[group] <= |excess[group*4 +: 4];
-      end
       for (int bank = 0; bank < BANKS; bank++) begin
         idle_bank[bank] <= |idle[bank*IDS_PER_BANK +: IDS_PER_BANK];
       end
@@ -139,7 +111,7 @@ module engine_counters
       error_excess <= 1'b0;
       error_idle <= 1'b0;
     end else begin
-      error_excess <= (|excess_group) | (error_excess & ~error_clear[0]);
+      error_excess <= (|excess) | (error_excess & ~error_clear[0]);
       error_idle <= (|idle_bank) | idle_lane | (error_idle & ~error_clear[1]);
     end
   end

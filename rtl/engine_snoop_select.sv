@@ -42,6 +42,7 @@ module engine_snoop_select
   logic [SET_WIDTH-1:0]      set_q;
   logic [LINE_TAG_WIDTH-1:0] line_tag_q;
   transaction_record_t       record_q;
+  logic                      record_lower_q;
   snoop_packet_t             packet;
 
   // ROUND ROBIN FROM THE BANK AFTER THE LAST ONE SERVED
@@ -111,6 +112,7 @@ module engine_snoop_select
     set_q <= head_set[chosen_bank*SET_WIDTH +: SET_WIDTH];
     line_tag_q <= head_line_tag[chosen_bank*LINE_TAG_WIDTH +: LINE_TAG_WIDTH];
     record_q <= head_record[chosen_bank*RECORD_WIDTH +: RECORD_WIDTH];
+    record_lower_q <= ~handoff_id[TXN_ID_WIDTH-1];
   end
 
   always_comb begin
@@ -129,11 +131,12 @@ module engine_snoop_select
   // Both are taken from the snoop beat register, a cycle after the hand-off, so the macro pins are driven from flops.
   // The record is read only after snoop_sent for this beat, which comes at least two cycles later.
   // Ids 64 and up share the word of id minus 64, and the write mask keeps the other half.
+  // The half select has its own register, so the snoop port's id bit does not also drive the 64 mask pins.
   assign sent_push = snoop_valid;
   assign sent_push_id = txn_id_q;
   assign record_write = snoop_valid;
   assign record_address = txn_id_q[5:0];
   assign record_data = {2{record_q}};
-  assign record_mask = txn_id_q[6] ? {{RECORD_WIDTH{1'b1}}, {RECORD_WIDTH{1'b0}}} : {{RECORD_WIDTH{1'b0}}, {RECORD_WIDTH{1'b1}}};
+  assign record_mask = record_lower_q ? {{RECORD_WIDTH{1'b0}}, {RECORD_WIDTH{1'b1}}} : {{RECORD_WIDTH{1'b1}}, {RECORD_WIDTH{1'b0}}};
 
 endmodule

@@ -30,11 +30,20 @@ module inv_engine
   input  logic [1:0]                            error_clear
 );
 
+  localparam int LANE_LOW_WIDTH = TXN_ID_WIDTH / 2;
+  localparam int LANE_HIGH_WIDTH = TXN_ID_WIDTH - LANE_LOW_WIDTH;
+  localparam int LANE_LOWS = 1 << LANE_LOW_WIDTH;
+  localparam int LANE_HIGHS = (OUTSTANDING + LANE_LOWS - 1) / LANE_LOWS;
+
   logic                                  rst_n_q;
   logic [BANKS-1:0]                      msg_valid_q;
   logic [BANKS*ENGINE_MESSAGE_WIDTH-1:0] msg_payload_q;
-  logic [LANES-1:0]                      ack_valid_q;
-  logic [LANES*TXN_ID_WIDTH-1:0]         ack_id_q;
+  logic [LANES-1:0][LANE_LOWS-1:0]       lane_low;
+  logic [LANES-1:0][LANE_HIGHS-1:0]      lane_high;
+  logic [LANES-1:0]                      lane_out_of_range;
+  logic [LANES-1:0][LANE_LOWS-1:0]       ack_valid_q;       // valid, one-hot over the low id bits
+  logic [LANES-1:0][LANE_HIGHS-1:0]      ack_id_q;          // high id bits, one-hot
+  logic [LANES-1:0]                      ack_out_of_range_q;
   logic                                  snoop_sent_q;
   logic [BANKS-1:0]                      cmp_credit_q;
   logic                                  resp_credit_q;
@@ -72,18 +81,43 @@ module inv_engine
     rst_n_q <= rst_n;
   end
 
+  // LANE PREDECODE
+  // Each lane id is registered as two one-hot halves with the valid in the
+  // low half, so a counter's match is one AND after the lane register.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic [TXN_ID_WIDTH-1:0] id;
+
+    assign id = ack_data[lane*16 +: TXN_ID_WIDTH];
+
+    for (genvar low = 0; low < LANE_LOWS; low++) begin : g_low
+      assign lane_low[lane][low] = ack_valid[lane] & (id[LANE_LOW_WIDTH-1:0] == LANE_LOW_WIDTH'(low));
+    end
+
+    for (genvar high = 0; high < LANE_HIGHS; high++) begin : g_high
+      assign lane_high[lane][high] = (id[TXN_ID_WIDTH-1:LANE_LOW_WIDTH] == LANE_HIGH_WIDTH'(high));
+    end
+
+    if (OUTSTANDING < (1 << TXN_ID_WIDTH)) begin : g_range
+      assign lane_out_of_range[lane] = ack_valid[lane] & (id >= TXN_ID_WIDTH'(OUTSTANDING));
+    end else begin : g_full
+      assign lane_out_of_range[lane] = 1'b0;
+    end
+  end
+
   // INPUT REGISTERS
   always_ff @(posedge clk) begin
     if (!rst_n_q) begin
       msg_valid_q <= '0;
       ack_valid_q <= '0;
+      ack_out_of_range_q <= '0;
       snoop_sent_q <= 1'b0;
       cmp_credit_q <= '0;
       resp_credit_q <= 1'b0;
       error_clear_q <= '0;
     end else begin
       msg_valid_q <= msg_valid;
-      ack_valid_q <= ack_valid;
+      ack_valid_q <= lane_low;
+      ack_out_of_range_q <= lane_out_of_range;
       snoop_sent_q <= snoop_sent;
       cmp_credit_q <= cmp_credit;
       resp_credit_q <= resp_credit;
@@ -93,9 +127,7 @@ module inv_engine
 
   always_ff @(posedge clk) begin
     msg_payload_q <= msg_payload;
-    for (int lane = 0; lane < LANES; lane++) begin
-      ack_id_q[lane*TXN_ID_WIDTH +: TXN_ID_WIDTH] <= ack_data[lane*16 +: TXN_ID_WIDTH];
-    end
+    ack_id_q <= lane_high;
   end
 
   // SNOOP QUEUES
@@ -161,11 +193,15 @@ module inv_engine
   );
 
   // COUNTERS
-  engine_counters u_counters (
+  engine_counters #(
+    .LANE_LOWS(LANE_LOWS),
+    .LANE_HIGHS(LANE_HIGHS)
+  ) u_counters (
     .clk(clk),
     .rst_n(rst_n_q),
-    .lane_valid(ack_valid_q),
-    .lane_id(ack_id_q),
+    .lane_low(ack_valid_q),
+    .lane_high(ack_id_q),
+    .lane_out_of_range(ack_out_of_range_q),
     .start_valid(start_valid),
     .notice_valid(notice_valid),
     .message_local_id(message_local_id),
