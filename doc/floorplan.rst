@@ -131,11 +131,11 @@ height, in R0 with its pins towards the completion logic.
    * - Figure
      - Value
    * - synthesized cells
-     - 20,665
+     - 20,643
    * - cell area with scan, macro area
-     - 3,020.0 um2, 234.1 um2
+     - 3,004.2 um2, 234.1 um2
    * - core, die
-     - 167.40 x 36.18 um, 169.56 x 38.34 um
+     - 166.59 x 36.18 um, 168.75 x 38.34 um
    * - utilization at floorplan (with taps)
      - 53.7% (54.1%)
 
@@ -145,13 +145,15 @@ lane 0 at the south), which come straight from the top's west pins and stand
 on the west edge on M4. The logic span west of the record file is cut into four
 quarters, one per bank. Bank b's message, snoop credit and completion pins
 stand in quarter b, the grant and snoop outputs in the west half of quarter 0,
-and the shared completion payload with clock, reset and scan in the middle.
+and the completion payload common to all banks with clock, reset and scan in the middle.
 
 Each bank's counters (cells under ``u_counters/g_bank[b]``) are fenced in
 quarter b against the north edge, under their message pins, as tall as their
-cells need at 60% density (19.7 um). The lane registers (``ack_valid_q``,
+cells need at 60% density (about 18 um). The lane registers (``ack_valid_q``,
 ``ack_id_q``) feed all four quarters, so they are fenced in the middle of the
-south strip, which halves their longest wire. The grid is the bank's, with M5
+south strip, which halves their longest wire to a counter. The lane inputs
+pay for it with about 80 um of wire from the west pins inside their 700 ps
+budget. The grid is the bank's, with M5
 straps over the record file.
 
 Top
@@ -160,8 +162,8 @@ Top
 The four banks stand in one row across the north in R0, so every bank pin
 faces the channel under them. Under the channel is the bottom row with the
 engine centred under the banks. The core height is that stack, and the width
-is 1.2 times the die height. What the bank row leaves of the width is shared
-by the west and east regions.
+is 1.2 times the die height. What the bank row leaves of the width is split
+between the west and east regions.
 
 .. list-table::
    :header-rows: 1
@@ -180,6 +182,8 @@ by the west and east regions.
      - 272.92 x 227.07 um, 275.08 x 229.23 um (1.20:1)
    * - west and east regions
      - 33.5 and 31.7 um wide
+   * - top logic
+     - 6,139 cells, 1,147.8 um2
 
 Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which the site,
 the rows and the tracks of M1 to M5 all divide, so the blocks' pins stay on the
@@ -208,8 +212,12 @@ Pins, by edge:
 
 Fences by instance name hold the ingress, egress arbiter and snoop fence in the
 west region, the control node, ring node and reset pipeline in the east region,
-fill station 1 (``u_fill_s1``) in the channel under its bits and station 2
-(``u_fill_s2``) in the north strip. The fill bus runs straight up on M7 over
+fill station 1 (``u_fill_s1``) in the lower 4.3 um of the channel under its bits
+and station 2 (``u_fill_s2``) in the north strip. The upper part of the channel
+stays free for the repeaters of the bank and engine buses. Repair buffers join
+no fence, so before legalization each one that lies inside a fence joins it.
+Repeaters that repair puts over the blocks, on the fill bus and the scan
+enable tree, may move up to 190 um to the channel or the north strip. The fill bus runs straight up on M7 over
 the engine and the banks, so each station sits where its hop is one cycle.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps in its own areas, M7 straps
@@ -229,8 +237,10 @@ scan enable is joined at the floorplan. After global placement each clock
 domain's flops are cut into vertical stripes, one per chain, and a chain runs
 up and down columns 5 um wide inside its stripe. A chain never ends on a
 synchronizer's first stage. The level's own chains take the scan ports that no
-block uses, in bit order (bank 2 chains, engine 4, top 2 on ``clk`` and 1 on
-``ring_clk``). ``reports/scan_chains.txt`` lists each chain.
+block uses, in bit order. A domain planned with the count ``rest`` takes every
+free port that the others leave, so the RTL sets the chain count (bank 2,
+engine 4, top 2 on ``clk`` and 1 on ``ring_clk``). ``reports/scan_chains.txt``
+lists each chain.
 
 The flow SDC times the scan enable at speed, with 600 ps of input delay. The
 placer's own buffering strung its 2,000 or more loads into a chain of 30
@@ -240,7 +250,8 @@ two-level tree over 6 um and 24 um bins of the placed loads.
 Results
 -------
 
-Figures at SS after ``make place``, from ``reports/4_place_*.txt``:
+Figures at SS after ``make place``, from ``reports/4_place_*.txt``. The run is
+named by the digest of its placement stage.
 
 .. list-table::
    :header-rows: 1
@@ -254,30 +265,50 @@ Figures at SS after ``make place``, from ``reports/4_place_*.txt``:
      - TNS
      - Time (global, place)
    * - ``dir_bank``
-     - e25acd46905b
+     - bed7bad01d97
      - 9,654
      - 52.6%
      - 3.1%
+     - 0 ps (+1.6)
      - 0 ps
-     - 0 ps
-     - 49 s, 19 s
+     - 40 s, 18 s
    * - ``inv_engine``
-     - 09891ebac69e
-     - 22,317
-     - 55.6%
-     - 7.4%
-     - -92.7 ps
-     - -1,020 ps
-     - 149 s, 71 s
+     - 003e3fb40a8f
+     - 21,135
+     - 54.4%
+     - 4.6%
+     - 0 ps (+1.9)
+     - 0 ps
+     - 75 s, 27 s
 
-The bank's worst endpoints are scan enable pins at +1.6 ps, and its worst
-functional path, from an SRAM output through the tag compare to
-``u_lookup/b3_write_macro``, has 66 ps to spare.
+Both partitions' worst endpoints are scan enable pins. The bank's worst
+functional path runs from an SRAM output through the tag compare to
+``u_lookup/b3_write_macro`` (12 levels, +66 ps). The engine's runs from the
+lane inputs to the lane registers (+11 ps), because of the wire to the middle
+fence.
 
-The engine misses the -50 ps target on the counter loop: from a lane register
-(``ack_id_q``, ``ack_valid_q``) or a bank message register (``msg_payload_q``)
-through the per-bank lane decode and the counter update to
-``u_counters/excess_group``, 15 to 16 levels of logic. That OR of the counters'
-excess flags is the end of the one-cycle loop, and it is the cause to fix in
-the RTL. Fencing the lane registers in the middle took this path from -128 to
--93 ps.
+An earlier engine netlist missed the target on its counter loop, from a lane
+register through the lane decode and the counter update to
+``u_counters/excess_group`` in 17 to 18 levels. That netlist gave -128 ps with
+the lane registers free and -93 ps with them fenced in the middle. The RTL has
+since shortened the loop, and the run above meets timing.
+
+The top stops at global placement, where the check finds eight endpoints
+without a constraint: the reset synchronizers' first stages behind ``rst_n``
+and ``ring_rst_n``, and six ``landing`` registers of the egress queues behind
+bank and engine outputs for which the blocks' timing views have no arc
+(outputs that are constant inside the block). Until the constraints bound the
+two reset inputs and the RTL drops those bits, ``make place-banting_dir``
+fails there, as the check is meant to.
+
+To see the rest of the top, one run went on past that check with it turned
+into a message, outside ``make``. It placed the top legally with 11,004 cells
+and 67.4% utilization, blocks included. Every functional path met timing (worst
++70.6 ps, from ``u_fence`` to ``scan_out[12]``), but WNS was -452 ps and TNS
+-100.6 ns, all on scan enable paths: from the east pin to the blocks'
+``scan_en`` pins and the north strip's station 2 flops. The flow SDC times the
+enable at 1 GHz with 600 ps of input delay, and the blocks' views add their own
+enable trees behind their pins, which the top cannot meet across a 275 um die.
+The enable only switches at the 100 MHz shift clock, so a multicycle on paths
+from ``scan_en`` in the flow SDC, with that reason, would hold it to what shift
+needs.

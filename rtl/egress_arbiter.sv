@@ -36,10 +36,29 @@ module egress_arbiter
   logic [SOURCE_WIDTH-1:0] chosen_source;
   logic [SOURCE_WIDTH-1:0] port_source;
   logic sent;
+  bank_response_t bank_payload [BANKS];
+  bank_response_t engine_payload;
 
   // RESET
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
+  end
+
+  // CONSTANT OPCODE BITS
+  // A bank answers with grants, writeback-acks and retries and the engine with
+  // grants only, so these opcode bits are zero by construction. They are tied
+  // here, because the partitions' outputs for them are constant and their
+  // timing views carry no arc to time the registers behind them.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_payload[bank] = bank_resp_payload[bank];
+      bank_payload[bank].opcode[2] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    engine_payload = engine_resp_payload;
+    engine_payload.opcode[2:1] = 2'b00;
   end
 
   // QUEUES
@@ -51,7 +70,7 @@ module egress_arbiter
       .reset_n(reset_n),
       .scan_en(scan_en),
       .in_valid(bank_resp_valid[bank]),
-      .in_payload(bank_resp_payload[bank]),
+      .in_payload(bank_payload[bank]),
       .arrived(response_entered[bank]),
       .head_valid(head_valid[bank]),
       .head(head[bank]),
@@ -67,7 +86,7 @@ module egress_arbiter
     .reset_n(reset_n),
     .scan_en(scan_en),
     .in_valid(engine_resp_valid),
-    .in_payload(engine_resp_payload),
+    .in_payload(engine_payload),
     .arrived(response_entered[BANKS]),
     .head_valid(head_valid[BANKS]),
     .head(head[BANKS]),

@@ -1,4 +1,4 @@
 # Functional mode holds the scan enable low.
 set_case_analysis 0 [get_ports scan_en]
 
-source [file join [file dirname [info script]] flow.sdc]
+source [file join [file dirname [info script]] timing.sdc]

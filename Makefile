@@ -1,0 +1,110 @@
+LEVELS = dir_bank inv_engine banting_dir
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+VT_LIST ?= LVT RVT SLVT
+CLOCK_PERIOD ?= 1000
+BUILD = build
+
+# Kit wrappers are dissolved into their parents at synthesis.
+FLATTEN_MODULES = directory_array record_file clock_gate sync_2ff
+
+# DFFHQx4 has no scan twin and falling-edge, latch and asynchronous-reset
+# flops have no place in this design. The small-drive cells stay out as the
+# platform sets them.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# Every level reads the whole RTL, package first, and elaborates its own top.
+RTL = rtl/banting_pkg.sv $(filter-out rtl/banting_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+include flow/dir_bank.mk flow/inv_engine.mk flow/banting_dir.mk
+
+# The flow SDC of a level. Files beside it count as its inputs, since it may
+# source them.
+sdc = constraints/$(1)/flow.sdc
+views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef \
+  $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+
+export PLATFORM_DIR VT_LIST THREADS CLOCK_PERIOD FLATTEN_MODULES DONT_USE
+level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) MACROS="$($(1)_MACROS)" \
+  BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$(call sdc,$(1))
+# The picture is drawn without a display.
+openroad = env $(call level_env,$(1)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -exit
+settings = $(1) $(THREADS) $(VT_LIST) $(CLOCK_PERIOD) $($(1)_MACROS) $($(1)_BLOCKS) $(call sdc,$(1))
+common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $(wildcard $(dir $(call sdc,$(1)))*)
+
+# Stage targets are never files, so each one runs its stage script, which
+# skips the work when the digest of its inputs is unchanged.
+STAGES = synth floorplan pdn global place views
+.PHONY: place ci-flow $(foreach stage,$(STAGES),$(LEVELS:%=$(stage)-%))
+.SECONDEXPANSION:
+
+place: $(foreach level,$(LEVELS),place-$(level))
+
+# SYNTHESIS
+$(LEVELS:%=synth-%): synth-%:
+	@mkdir -p $(BUILD)/$*/reports $(BUILD)/$*/logs
+	@STAGE_INPUTS="$(RTL) flow/synth.tcl flow/$*.mk" \
+	STAGE_SETTINGS="$(call settings,$*) $(DONT_USE) $(FLATTEN_MODULES)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/1_synth.v" \
+	flow/stage.sh $(BUILD)/$*/1_synth.sha256 $(BUILD)/$*/logs/1_synth.log \
+	env $(call level_env,$*) RTL_FILES="$(RTL)" BLACKBOX_MODULES="$($*_BLOCKS)" TMPDIR=/tmp \
+	SYNTH_MACROS="$($*_MACROS) $(foreach block,$($*_BLOCKS),$($(block)_MACROS))" \
+	yosys -c flow/synth.tcl
+
+# FLOORPLAN
+$(LEVELS:%=floorplan-%): floorplan-%: synth-% $$(foreach block,$$($$*_BLOCKS),views-$$(block))
+	@STAGE_INPUTS="$(BUILD)/$*/1_synth.v flow/floorplan.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/2_floorplan.odb" \
+	flow/stage.sh $(BUILD)/$*/2_floorplan.sha256 $(BUILD)/$*/logs/2_floorplan.log \
+	$(call openroad,$*) flow/floorplan.tcl
+
+# POWER GRID
+$(LEVELS:%=pdn-%): pdn-%: floorplan-%
+	@STAGE_INPUTS="$(BUILD)/$*/2_floorplan.odb flow/pdn.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/3_pdn.odb" \
+	flow/stage.sh $(BUILD)/$*/3_pdn.sha256 $(BUILD)/$*/logs/3_pdn.log \
+	$(call openroad,$*) flow/pdn.tcl
+
+# PLACEMENT
+$(LEVELS:%=global-%): global-%: pdn-%
+	@STAGE_INPUTS="$(BUILD)/$*/3_pdn.odb flow/global.tcl flow/scan.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/4_1_global.odb" \
+	flow/stage.sh $(BUILD)/$*/4_1_global.sha256 $(BUILD)/$*/logs/4_1_global.log \
+	$(call openroad,$*) flow/global.tcl
+
+$(LEVELS:%=place-%): place-%: global-%
+	@STAGE_INPUTS="$(BUILD)/$*/4_1_global.odb flow/place.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.png" \
+	flow/stage.sh $(BUILD)/$*/4_place.sha256 $(BUILD)/$*/logs/4_place.log \
+	$(call openroad,$*) flow/place.tcl
+
+# VIEWS
+# One session a corner, so each view carries only its own corner's delays.
+$(LEVELS:%=views-%): views-%: place-%
+	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/views.tcl $(call common_tcl,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib" \
+	flow/stage.sh $(BUILD)/$*/views.sha256 $(BUILD)/$*/logs/views.log \
+	sh -c 'env VIEW_CORNER=slow $(call openroad,$*) flow/views.tcl && \
+	env VIEW_CORNER=fast $(call openroad,$*) flow/views.tcl'
+
+# CI
+# The bank through global placement. Each stage stops on an STA message while
+# its SDC is read, the floorplan on an illegal macro, the grid on an
+# unconnected supply and global placement on an unconstrained endpoint.
+ci-flow: global-dir_bank
+
+# The CI checks: sign-off's source checks at every level, the bank through
+# global placement, the early constraint checks and the floorplan check.
+.PHONY: ci model
+ci:
+	scripts/ci.sh
+
+# The protocol models, outside CI.
+model:
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model

@@ -1,0 +1,2 @@
+banting_dir_MACROS =
+banting_dir_BLOCKS = dir_bank inv_engine

@@ -1,0 +1,181 @@
+# FLOORPLAN
+# Four banks in one row across the north, the channel under them, and the
+# bottom row with the engine in the middle. The height is that stack. The
+# width is 1.2 times the height, and what the bank row leaves over is split
+# between the west and east regions.
+set bank_master [[ord::get_db] findMaster dir_bank]
+set engine_master [[ord::get_db] findMaster inv_engine]
+set bank_width [expr {[$bank_master getWidth] / 1000.0}]
+set bank_height [expr {[$bank_master getHeight] / 1000.0}]
+set engine_width [expr {[$engine_master getWidth] / 1000.0}]
+set engine_height [expr {[$engine_master getHeight] / 1000.0}]
+
+set bank_gap 1.728
+set channel 10.8
+set north_strip 5.4
+set core_margin_x 1.08
+set core_margin_y 1.08
+set macro_row_halo 1.08
+set aspect 1.2
+
+set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
+set core_height [expr {$engine_height + $channel + $bank_height + $north_strip + 2.16}]
+set die_height_estimate [expr {$core_height + 2 * $core_margin_y}]
+set side_width [expr {($aspect * $die_height_estimate - 2 * $core_margin_x - $bank_row_width) / 2}]
+set core_width [expr {$bank_row_width + 2 * $side_width}]
+
+# Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which every
+# site, row and routing track of M1 to M5 divides, so the blocks' pins stay
+# on the top's tracks.
+set grid_x 1.728
+set grid_y 2.16
+
+# ROUTING
+set top_routing_layer M7
+# Repeaters that repair puts on the fill bus and the scan enable tree over
+# the blocks move to the channel and the north strip, up to 190 um away.
+set max_displacement {110 190}
+set placement_density 0.55
+
+# SCAN
+set scan_chains {clk rest ring_clk 1}
+
+proc bank_row_span {} {
+  global bank_row_width
+  set core [[ord::get_db_block] getCoreArea]
+  set center [expr {([$core xMin] + [$core xMax]) / 2000.0}]
+  set west [expr {ceil(($center - $bank_row_width / 2) / $::grid_x) * $::grid_x}]
+  return [list $west [expr {$west + $bank_row_width}]]
+}
+
+# The four banks share R0, which puts every bank pin on the channel. The
+# engine sits centred under them with its pins facing up.
+proc place_level_macros {} {
+  global bank_width bank_height bank_gap engine_width engine_height channel grid_x grid_y
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  lassign [bank_row_span] west east
+  set engine_y [expr {ceil([$core yMin] / 1000.0 / $grid_y) * $grid_y}]
+  set bank_y [expr {ceil(($engine_y + $engine_height + $channel) / $grid_y) * $grid_y}]
+  set engine_x [expr {round((($west + $east) / 2 - $engine_width / 2) / $grid_x) * $grid_x}]
+  set banks 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "dir_bank"} {
+      regexp {u_bank(\d+)} [$inst getName] -> index
+      set x [expr {$west + $index * ($bank_width + $bank_gap)}]
+      place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0 -exact
+      incr banks
+    } elseif {$master eq "inv_engine"} {
+      place_macro -macro_name [$inst getName] -location [list $engine_x $engine_y] -orientation R0 -exact
+    }
+  }
+  if {$banks != 4} {
+    error "floorplan: $banks banks found"
+  }
+  puts [format "floorplan: bank row %.3f to %.3f um, banks at y %.3f, engine at %.3f %.3f, channel %.3f um" \
+    $west $east $bank_y $engine_x $engine_y [expr {$bank_y - $engine_y - $engine_height}]]
+}
+
+# NoC ports on the west edge, the acknowledgment lanes level with the engine
+# that takes them. Ring, clock, reset and scan on the east edge, the clock
+# level with the channel that carries its trunk. The fill bus runs straight
+# up on M7 across the bank row, bit 0 at the west.
+proc place_level_ports {} {
+  global engine_height bank_height
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set south [expr {[$core yMin] / double($dbu)}]
+  set north [expr {[$core yMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      inv_engine {set engine_top [expr {[[$inst getBBox] yMax] / double($dbu)}]}
+      dir_bank {set bank_bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]}
+    }
+  }
+  lassign [bank_row_span] west east
+
+  set lanes {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend lanes ack_valid\[$lane\]
+    for {set bit 0} {$bit < 16} {incr bit} {
+      lappend lanes ack_data\[[expr {16 * $lane + $bit}]\]
+    }
+  }
+  place_edge_pins $lanes west M4 $south $engine_top
+  place_edge_pins [ports_matching {
+    snoop_valid snoop_data* snoop_ready
+    resp_valid resp_data* resp_ready
+    req_valid req_data* req_ready
+  }] west M4 $engine_top [expr {$engine_top + 0.5 * ($north - $engine_top)}]
+
+  place_edge_pins [ports_matching {ring_clk ring_rst_n ring_in* ring_out*}] east M4 $south $engine_top
+  place_edge_pins [ports_matching {rst_n clk}] east M4 $engine_top $bank_bottom
+  place_edge_pins [ports_matching {scan_en scan_in* scan_out*}] east M4 $bank_bottom [expr {$bank_bottom + 20.0}]
+
+  place_edge_pins [ports_matching fill_in*] south M7 $west $east
+  place_edge_pins [ports_matching fill_out*] north M7 $west $east
+
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+      error "floorplan: port [$bterm getName] has no place in the pin plan"
+    }
+  }
+}
+
+# Fences by instance name: ingress, egress and snoop fence in the west
+# region, control node, ring and reset pipeline in the east region, fill
+# station 1 in the lower part of the channel and station 2 in the north
+# strip. The upper part of the channel stays free for the repeaters of the
+# bank and engine buses.
+proc place_level_regions {} {
+  global bank_gap
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+  lassign $core_box x0 y0 x1 y1
+  foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+      inv_engine {set engine_top [expr {[[$inst getBBox] yMax] / double($dbu)}]}
+      dir_bank {
+        set bank_bottom [expr {[[$inst getBBox] yMin] / double($dbu)}]
+        set bank_top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+      }
+    }
+  }
+  lassign [bank_row_span] west east
+  fence west [list $x0 $y0 [expr {$west - $bank_gap}] $y1] {^(u_ingress|u_egress|u_fence)/}
+  fence east [list [expr {$east + $bank_gap}] $y0 $x1 $y1] {^(u_control|u_ring|u_reset)/}
+  fence channel [list $west [expr {$engine_top + 1.08}] $east [expr {$engine_top + 5.4}]] {^u_fill_s1/}
+  fence north [list $west [expr {$bank_top + 1.08}] $east $y1] {^u_fill_s2/}
+}
+
+# POWER GRID
+# Rails on M1 and M2, straps on M5 and M6 in the top's own areas, M7 straps
+# that cross the blocks' M6 supply pins, and the M8 and M9 mesh under the
+# bumps. The cut pitches keep the stacked vias within the deck's spacing.
+proc build_level_grid {} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M9
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M7 M8}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {dir_bank inv_engine} \
+    -orient {R0} -halo {0.5 0.5 0.5 0.5}
+  add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+  add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid blocks -layers {M7 M8}
+}

@@ -1,0 +1,2 @@
+dir_bank_MACROS = fakeram_256x64
+dir_bank_BLOCKS =

@@ -1,0 +1,2 @@
+inv_engine_MACROS = fakeregfile_64x64
+inv_engine_BLOCKS =

@@ -1,0 +1,160 @@
+# FLOORPLAN
+# The engine fills the bottom row of the top under the channel. Its height
+# is the record file macro plus four um of rows above and below it, and the
+# width follows from the utilization.
+set utilization 0.54
+set core_height 36.0
+set core_margin_x 1.08
+set core_margin_y 1.08
+set macro_row_halo 1.08
+set banks 4
+
+# ROUTING
+set top_routing_layer M6
+set max_displacement {27 27}
+set placement_density 0.64
+
+# SCAN
+set scan_chains {clk rest}
+
+# The record file stands on the east edge, centred in height, with its pins
+# towards the completion logic on the west.
+proc place_level_macros {} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+      set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+      set x [expr {[$core xMax] / double($dbu) - $width}]
+      set y [snap [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu - $height / 2}] 0.27]
+      place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+    }
+  }
+}
+
+# Logic span west of the record file, in um.
+proc logic_span {} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set east [expr {[$core xMax] / double($dbu)}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set east [expr {[[$inst getBBox] xMin] / double($dbu) - 1.0}]
+    }
+  }
+  return [list [expr {[$core xMin] / double($dbu)}] $east]
+}
+
+# The north edge faces the channel. Grants and snoops go west to the top's
+# west region, and each bank's message, credit and completion pins stand in
+# that bank's quarter of the edge, under the counters that they feed. The
+# acknowledgment lanes come straight from the top's west pins, lane 0 at the
+# south.
+proc place_level_ports {} {
+  global banks
+  lassign [logic_span] west east
+  set quarter [expr {($east - $west) / $banks}]
+  set message_width [expr {[llength [ports_matching msg_payload*]] / $banks}]
+
+  # Spans in quarters of the logic span, west to east.
+  set outputs [ports_matching {
+    resp_valid resp_payload* resp_credit
+    snoop_valid snoop_payload* snoop_sent
+    error_excess error_idle error_clear*
+  }]
+  place_edge_pins $outputs north M5 $west [expr {$west + 0.48 * $quarter}]
+  place_edge_pins [ports_matching {cmp_payload* clk rst_n scan_en scan_in* scan_out*}] north M5 \
+    [expr {$west + 1.55 * $quarter}] [expr {$west + 2.45 * $quarter}]
+
+  set payload [ports_matching msg_payload*]
+  set starts {0.5 1.1 2.5 3.1}
+  for {set bank 0} {$bank < $banks} {incr bank} {
+    set start [lindex $starts $bank]
+    set names [list msg_valid\[$bank\]]
+    lappend names {*}[lrange $payload [expr {$bank * $message_width}] \
+      [expr {($bank + 1) * $message_width - 1}]]
+    lappend names snoop_credit\[$bank\] cmp_valid\[$bank\] cmp_credit\[$bank\]
+    place_edge_pins $names north M5 \
+      [expr {$west + $start * $quarter}] [expr {$west + ($start + 0.4) * $quarter}]
+  }
+
+  set lanes {}
+  for {set lane 0} {$lane < 8} {incr lane} {
+    lappend lanes ack_valid\[$lane\]
+    for {set bit 0} {$bit < 16} {incr bit} {
+      lappend lanes ack_data\[[expr {16 * $lane + $bit}]\]
+    }
+  }
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  place_edge_pins $lanes west M4 [expr {[$core yMin] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]
+
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] ne "NONE"} {
+      incr placed
+    }
+  }
+  if {$placed != [llength [$block getBTerms]]} {
+    error "floorplan: the pin plan leaves ports out"
+  }
+}
+
+# Each bank's counters are fenced under that bank's quarter of the logic
+# span, against the north edge and its message pins. A fence is only as tall
+# as its counters need at 60% density, so the snoop queues and completion
+# select keep the south strip. The lane registers feed all four quarters, so
+# they are fenced in the middle of that strip.
+set counter_density 0.60
+set lane_fence_width 0.3
+
+proc place_level_regions {} {
+  global banks counter_density lane_fence_width
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set top [expr {[$core yMax] / double($dbu)}]
+  lassign [logic_span] west east
+  set quarter [expr {($east - $west) / $banks}]
+  for {set bank 0} {$bank < $banks} {incr bank} {
+    set pattern "^u_counters/g_bank\\\\?\\\[$bank\\\\?\\\]"
+    set area 0.0
+    foreach inst [$block getInsts] {
+      if {[regexp $pattern [$inst getName]]} {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      }
+    }
+    set height [expr {ceil($area / $counter_density / $quarter / 0.27) * 0.27}]
+    set counter_bottom [expr {$top - $height}]
+    fence counters_$bank [list [expr {$west + $bank * $quarter}] $counter_bottom \
+      [expr {$west + ($bank + 1) * $quarter}] $top] $pattern
+  }
+  set middle [expr {($west + $east) / 2}]
+  fence lanes [list [expr {$middle - $lane_fence_width * $quarter / 2}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$middle + $lane_fence_width * $quarter / 2}] $counter_bottom] {^ack_(valid|id)_q}
+}
+
+# POWER GRID
+# As in the bank, with the record file's M4 rails reached by M5 straps.
+proc build_level_grid {} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 \
+    -extend_to_boundary
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+
+  define_pdn_grid -name record -voltage_domains CORE -macro -cells fakeregfile_64x64 \
+    -orient {R0} -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid record -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+  add_pdn_connect -grid record -layers {M4 M5}
+  add_pdn_connect -grid record -layers {M5 M6}
+}
