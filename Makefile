@@ -88,16 +88,19 @@ $(LEVELS:%=place-%): place-%: global-%
 $(LEVELS:%=views-%): views-%: place-%
 	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/views.tcl $(call common_tcl,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
-	STAGE_OUTPUTS="$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_fast.lib" \
+	STAGE_OUTPUTS="$(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_slow.lib $(BUILD)/$*/views/$*_typical.lib $(BUILD)/$*/views/$*_fast.lib" \
 	flow/stage.sh $(BUILD)/$*/views.sha256 $(BUILD)/$*/logs/views.log \
 	sh -c 'env VIEW_CORNER=slow $(call openroad,$*) flow/views.tcl && \
+	env VIEW_CORNER=typical $(call openroad,$*) flow/views.tcl && \
 	env VIEW_CORNER=fast $(call openroad,$*) flow/views.tcl'
 
 # CI
-# The bank through global placement. Each stage stops on an STA message while
-# its SDC is read, the floorplan on an illegal macro, the grid on an
-# unconnected supply and global placement on an unconstrained endpoint.
-ci-flow: global-dir_bank
+# Both partitions through placement and their views, so that the top's
+# constraints are checked against real arcs, and the top through synthesis.
+# Each stage stops on an STA message while its SDC is read, the floorplan on
+# an illegal macro, the grid on an unconnected supply and global placement on
+# an unconstrained endpoint.
+ci-flow: global-dir_bank views-dir_bank views-inv_engine synth-banting_dir
 
 # The CI checks: sign-off's source checks at every level, the bank through
 # global placement, the early constraint checks and the floorplan check.
@@ -108,3 +111,12 @@ ci:
 # The protocol models, outside CI.
 model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
+
+# The layout pictures in doc/images are made here from the placed databases,
+# with the palette reduced to keep them small.
+.PHONY: images
+images: $(LEVELS:%=place-%)
+	mkdir -p doc/images
+	for level in $(LEVELS); do \
+	  convert $(BUILD)/$$level/4_place.png -colors 64 -strip doc/images/$${level}_place.png; \
+	done

@@ -27,7 +27,7 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [dict get {slow SS typical TT fast FF} $corner]
   foreach vt $::env(VT_LIST) {
     set tag [string map {VT ""} $vt]
     foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
