@@ -14,8 +14,9 @@ for level in $levels; do
 done
 
 # FLOW
-# The bank goes through global placement, the other levels through synthesis.
-make THREADS="$threads" ci-flow synth-inv_engine synth-banting_dir || failed+=("flow")
+# Both partitions go through placement and their views, the top through
+# synthesis.
+make THREADS="$threads" ci-flow || failed+=("flow")
 
 # CONSTRAINTS
 # Each level's SDC is held to its limits on the placed database where the
@@ -37,7 +38,9 @@ for level in $levels; do
 done
 
 # FLOORPLAN AND SCAN
-scripts/check_floorplan dir_bank build/dir_bank/4_1_global.odb || failed+=("check_floorplan dir_bank")
+for level in dir_bank inv_engine; do
+  scripts/check_floorplan $level build/$level/4_place.odb || failed+=("check_floorplan $level")
+done
 
 # The floorplan check must still fail on a bank with a pin on the north edge
 # and a flow that routes up to M7.
