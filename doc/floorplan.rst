@@ -242,22 +242,23 @@ free port that the others leave, so the RTL sets the chain count (bank 2,
 engine 4, top 2 on ``clk`` and 1 on ``ring_clk``). ``reports/scan_chains.txt``
 lists each chain.
 
-The flow SDC times the scan enable at speed, with 600 ps of input delay. The
-placer's own buffering strung its 2,000 or more loads into a chain of 30
+The partitions' flow SDC times the scan enable at speed, with 600 ps of input
+delay. The placer's own buffering strung its 2,000 or more loads into a chain of 30
 buffers, 766 ps short, so the global stage removes those buffers and builds a
 two-level tree over 6 um and 24 um bins of the placed loads.
 
 Results
 -------
 
-Figures at SS after ``make place``, from ``reports/4_place_*.txt``. The run is
-named by the digest of its placement stage.
+Figures at SS after ``make place`` (run P2 in the table of runs), from
+``reports/4_place_*.txt``. Each level is named by the digest of its placement
+stage.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Run
+     - Digest
      - Cells placed
      - Utilization
      - SLVT
@@ -265,50 +266,50 @@ named by the digest of its placement stage.
      - TNS
      - Time (global, place)
    * - ``dir_bank``
-     - bed7bad01d97
+     - 350fcd91feae
      - 9,654
      - 52.6%
      - 3.1%
      - 0 ps (+1.6)
      - 0 ps
-     - 40 s, 18 s
+     - 41 s, 16 s
    * - ``inv_engine``
-     - 003e3fb40a8f
+     - 0837ba7a5dc0
      - 21,135
      - 54.4%
      - 4.6%
      - 0 ps (+1.9)
      - 0 ps
-     - 75 s, 27 s
+     - 72 s, 28 s
+   * - ``banting_dir``
+     - 831ca0977ea9
+     - 10,987 and 5 blocks
+     - 67.4% (blocks counted)
+     - 1.6%
+     - 0 ps (+84.2)
+     - 0 ps
+     - 101 s, 65 s
 
 Both partitions' worst endpoints are scan enable pins. The bank's worst
 functional path runs from an SRAM output through the tag compare to
 ``u_lookup/b3_write_macro`` (12 levels, +66 ps). The engine's runs from the
 lane inputs to the lane registers (+11 ps), because of the wire to the middle
-fence.
+fence. The top's worst paths are the lane inputs to the engine's pins
+(+127 ps).
 
-An earlier engine netlist missed the target on its counter loop, from a lane
-register through the lane decode and the counter update to
-``u_counters/excess_group`` in 17 to 18 levels. That netlist gave -128 ps with
-the lane registers free and -93 ps with them fenced in the middle. The RTL has
-since shortened the loop, and the run above meets timing.
+The scan enable of the top has to reach the blocks' pins and the north strip
+from the east edge, which at the core period missed by -452 ps in a trial run.
+It switches only in shift mode, so the top's flow SDC bounds it at 3 ns; the
+partitions time it at the core period and meet.
 
-The top stops at global placement, where the check finds eight endpoints
-without a constraint: the reset synchronizers' first stages behind ``rst_n``
-and ``ring_rst_n``, and six ``landing`` registers of the egress queues behind
-bank and engine outputs for which the blocks' timing views have no arc
-(outputs that are constant inside the block). Until the constraints bound the
-two reset inputs and the RTL drops those bits, ``make place-banting_dir``
-fails there, as the check is meant to.
+.. figure:: images/dir_bank_place.png
 
-To see the rest of the top, one run went on past that check with it turned
-into a message, outside ``make``. It placed the top legally with 11,004 cells
-and 67.4% utilization, blocks included. Every functional path met timing (worst
-+70.6 ps, from ``u_fence`` to ``scan_out[12]``), but WNS was -452 ps and TNS
--100.6 ns, all on scan enable paths: from the east pin to the blocks'
-``scan_en`` pins and the north strip's station 2 flops. The flow SDC times the
-enable at 1 GHz with 600 ps of input delay, and the blocks' views add their own
-enable trees behind their pins, which the top cannot meet across a 275 um die.
-The enable only switches at the 100 MHz shift clock, so a multicycle on paths
-from ``scan_en`` in the flow SDC, with that reason, would hold it to what shift
-needs.
+   ``dir_bank`` after placement (P2), SRAM column on the east edge.
+
+.. figure:: images/inv_engine_place.png
+
+   ``inv_engine`` after placement (P2), record file on the east edge.
+
+.. figure:: images/banting_dir_place.png
+
+   ``banting_dir`` after placement (P2).
