@@ -82,6 +82,7 @@
       "+test=evictions",
       "+test=exhaustion",
       "+test=duplicate_ack",
+      "+test=counters",
       "+test=ready_toggle",
       "+test=ring",
       "+test=reset_core",

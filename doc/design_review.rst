@@ -27,17 +27,17 @@ First review
      - A's grant for X waits in the egress with ``resp_ready`` low; B's read-exclusive sends A a directed invalidation that leaves first; A drops it and the counter never reaches zero.
      - high
      - Replaced. The first fix, a core rule to hold such an invalidation until the response, deadlocks an upgrade (second review, case 1). The slice now holds every snoop until every response produced before it has left (snoop fence), and the network keeps the slice's order to each core.
-     - message model (fence removed: counterexample); bench ``test=races``, invalidation meeting a grant held by ``resp_ready`` low
+     - message model (fence removed: counterexample); bench ``test=races``, invalidation meeting a grant held by ``resp_ready`` low, cases ``fence_upgrade`` and ``fence_two_queues``
    * - 3
      - A snoop waits on ``snoop_ready``; A's notice completes T; A is granted X again and the stale invalidation destroys the new copy.
      - high
      - A snoop counts as sent only when it leaves the port; completion waits for it.
-     - message model; bench ``test=races``, notice racing a directed eviction with ``snoop_ready`` low
+     - message model; bench ``test=races``, notice racing a directed eviction with ``snoop_ready`` low, case ``notice_before_snoop``
    * - 4
      - A miss in a full set retries; each retry evicts another line, so eight retries leave all ways pending and the freed way goes to a later miss.
      - high
      - An eviction serves its requester: the record keeps the new tag and the completion installs it. A miss on a tag being installed, or with no eligible way, gets retry and starts nothing.
-     - pipeline model; bench ``test=evictions``
+     - pipeline model; bench ``test=evictions``, case ``install_retry``
    * - 5
      - With one invalidating request per cycle, a completion per request as a full lookup needs the whole array.
      - high
@@ -62,7 +62,7 @@ First review
      - An extra acknowledgment wraps the 7-bit counter to 127 and hangs the transaction silently.
      - medium
      - Excess matches hold the counter at zero and set a sticky error; ready-to-complete is latched at zero.
-     - bench ``test=duplicate_ack``: duplicated acknowledgment, STATUS read over the ring
+     - bench ``test=duplicate_ack``: duplicated acknowledgment, STATUS read over the ring; ``test=counters``: an excess acknowledgment on every id
    * - 10
      - ``ring_rst_n`` clears a hold register in the core's capture cycle; the core stores a mix.
      - medium
@@ -137,14 +137,14 @@ the review's findings.
      - A grant of X to core 1 waits in the engine's egress queue; core 0's read-exclusive of X marks its invalidation with one response ahead; a later grant of Y to core 1 from a bank leaves first and meets the mark, so the invalidation of X leaves ahead of the grant of X.
      - high
      - The fence keeps entered and left counts per egress source, and a snoop waits until every source has reached its mark.
-     - message model (variant ``COUNT_FENCE``: counterexample); bench ``test=races``
+     - message model (variant ``COUNT_FENCE``: counterexample); bench ``test=races``, case ``fence_two_queues``
    * - M2
      - Completions for sets A and B are queued, A at the head and blocked by its set interlock; B's requester answers its grant at once and its new request issues ahead of B's completion, finding the line still pending.
      - high
      - The bank issues no request while any completion is queued, and a completion reaches the bank's queue before its grant can bring a new request there.
-     - pipeline model (variant ``PASS_COMPLETION``: counterexample); bench ``test=races``
+     - pipeline model (variant ``PASS_COMPLETION``: counterexample); bench ``test=exhaustion``, case ``completion_order``
    * - M3
      - Core 1 shares X, sends an upgrade and then a notice for X; the upgrade is granted, the notice frees the way, and core 1 holds X exclusive in a line the directory has dropped.
      - high
      - Core obligation 5: no notice or writeback for a line while the core's own request for it is outstanding.
-     - message model (variant ``NOTICE_DURING_REQUEST``: counterexample); bench assertion in the core model
+     - message model (variant ``NOTICE_DURING_REQUEST``: counterexample); bench check on every notice and writeback in every run, and case ``no_notice_with_upgrade``

@@ -331,7 +331,8 @@ testbench keeps them.
 
 #. A core holds a line at most once, and does not request a line that it holds,
    except by upgrade. (A read-shared or read-exclusive from a holder is answered
-   as the tables say, but the count may then overstate the holders.)
+   as the tables say, but the count may then overstate the holders. Counts run
+   to 127.)
 #. Each holder answers an invalidation exactly once, by acknowledgment, notice
    or writeback. A core that evicts or writes back a line it holds sends the
    notice or writeback and does not acknowledge a later invalidation of it.
@@ -356,7 +357,8 @@ Ordering
 - A snoop never leaves the slice before a response that the slice produced
   earlier, so a core always sees its grant before an invalidation of the line
   it was granted. The slice holds each snoop until every response produced
-  before it has left the response port.
+  before it has left the response port in an earlier cycle, because beats that
+  leave the two ports in one cycle have no defined order in the network.
 - The grant that completes a transaction leaves after the transaction's snoop
   has left.
 - A completion and a request for the same line can meet in the bank. Which goes

@@ -123,7 +123,11 @@ module banting_tb;
   bit snoop_pending;
   logic [63:0] snoop_hold;
   longint accepted;
+  longint accept_seen [int];
   longint snoop_seen [int];
+  longint snoop_target_seen [int];
+  logic [6:0] snoop_target_id [int];
+  logic [6:0] snoop_id [int];
   logic [FILL_WIDTH-1:0] fill_history [4];
   longint fill_marker_cycle;
   logic [FILL_WIDTH-1:0] fill_marker;
@@ -248,7 +252,10 @@ module banting_tb;
     // REQUEST PORT
     taken = req_valid && req_ready;
     if (taken && !core_reset) begin
-      board.accept_request(req_data, c);
+      request_packet_t packet;
+      packet = req_data;
+      board.accept_request(packet, c);
+      accept_seen[cores.record_key(packet.core, make_line(packet.bank, packet.set, packet.line_tag))] = c;
       accepted++;
       if (trace) begin
         $display("[%0d] request %h", c, req_data);
@@ -307,6 +314,11 @@ module banting_tb;
           end
           cores.push_snoop(packet, c);
           snoop_seen[{6'd0, packet.line_tag, packet.set, packet.bank}] = c;
+          snoop_id[{6'd0, packet.line_tag, packet.set, packet.bank}] = packet.txn_id;
+          if (packet.kind == SNOOP_DIRECTED) begin
+            snoop_target_seen[cores.record_key(packet.target, {6'd0, packet.line_tag, packet.set, packet.bank})] = c;
+            snoop_target_id[cores.record_key(packet.target, {6'd0, packet.line_tag, packet.set, packet.bank})] = packet.txn_id;
+          end
           if (phase_on) begin
             phase_snoops++;
           end
@@ -373,6 +385,10 @@ module banting_tb;
           first_access = cores.issue(1, make_line(0, 3, 16'h77), OP_READ_SHARED, first_packet);
         end
       end
+    end
+    // Writebacks that cores send the moment a grant arrives go first
+    while (cores.releases.size() > 0) begin
+      offers.push_front(cores.releases.pop_back());
     end
     if (traffic_on && !core_reset && offers.size() < 2 && $urandom_range(99) < traffic_percent) begin
       random_request();
@@ -582,10 +598,8 @@ module banting_tb;
       fail($sformatf("ring write of %h returned command %h", address, frame[0]));
     end
     result = frame[3];
-    if (result == RING_RESULT_OK || result == RING_RESULT_BUSY) begin
-      if (frame[2] !== data) begin
-        fail($sformatf("ring write of %h returned data %h for %h", address, frame[2], data));
-      end
+    if (!lost && frame[2] !== data) begin
+      fail($sformatf("ring write of %h to %h returned data %h with result %h", data, address, frame[2], result));
     end
   endtask
 
@@ -751,6 +765,26 @@ module banting_tb;
     int key;
     key = cores.record_key(core, line);
     return cores.last_response.exists(key) ? cores.last_response[key] : 3'd7;
+  endfunction
+
+  // Port cycle of the last response to a core for a line, or -1
+  function automatic longint response_cycle(int core, int line);
+    int key;
+    key = cores.record_key(core, line);
+    return cores.port_cycle.exists(key) ? cores.port_cycle[key] : -1;
+  endfunction
+
+  // Port cycle of the last directed invalidation of a core for a line, or -1
+  function automatic longint invalidation_cycle(int core, int line);
+    int key;
+    key = cores.record_key(core, line);
+    return snoop_target_seen.exists(key) ? snoop_target_seen[key] : -1;
+  endfunction
+
+  function automatic longint accept_cycle(int core, int line);
+    int key;
+    key = cores.record_key(core, line);
+    return accept_seen.exists(key) ? accept_seen[key] : -1;
   endfunction
 
   // Sends and waits for the response, uncontended
@@ -1090,6 +1124,174 @@ module banting_tb;
     request(20, line, OP_READ_SHARED, RESP_GRANT_SHARED, "read of the evicted line");
     settle("notice races an eviction");
 
+    // FENCE_UPGRADE
+    // Core 14's upgrade reaches the bank after core 15's read-exclusive has
+    // taken core 14's copy and completed, while resp_ready low holds the
+    // grant to core 15. The invalidation that the upgrade sends core 15 must
+    // wait for that grant.
+    line = make_line(2, 25, 7);
+    request(14, line, OP_READ_SHARED, RESP_GRANT_SHARED, "fence_upgrade");
+    delayed = prepare(14, line, OP_UPGRADE);
+
+    // NO_NOTICE_WITH_UPGRADE
+    if (send(14, line, OP_EVICT_NOTICE) || send(14, line, OP_WRITEBACK)) begin
+      fail("no_notice_with_upgrade: core 14 released a line beside its own upgrade");
+    end
+    else begin
+      $display("case no_notice_with_upgrade: core 14 holds %s with its upgrade outstanding and sends neither notice nor writeback",
+               line_name(line));
+    end
+
+    resp_mode = 3;
+    since = cycle;
+    void'(send(15, line, OP_READ_EXCLUSIVE));
+    wait_snoop(line, since, 100, "fence_upgrade");
+    tick(40);
+    if (response_cycle(15, line) >= since) begin
+      fail("fence_upgrade: a grant left with resp_ready low");
+    end
+    offers.push_back(delayed);
+    tick(60);
+    if (invalidation_cycle(15, line) >= since) begin
+      fail("fence_upgrade: the invalidation of core 15 left while its grant was held");
+    end
+    resp_mode = 0;
+    wait_response(14, line, since, 300, "fence_upgrade");
+    if (last_op(14, line) != RESP_GRANT_EXCLUSIVE) begin
+      fail($sformatf("fence_upgrade: the upgrade got %0d", last_op(14, line)));
+    end
+    else if (invalidation_cycle(15, line) < since) begin
+      fail("fence_upgrade: the upgrade sent core 15 no invalidation");
+    end
+    else if (invalidation_cycle(15, line) <= response_cycle(15, line)) begin
+      fail($sformatf("fence_upgrade: invalidation of core 15 in cycle %0d, its grant in cycle %0d",
+                     invalidation_cycle(15, line), response_cycle(15, line)));
+    end
+    else begin
+      $display("case fence_upgrade: grant to core 15 in cycle %0d, its invalidation in cycle %0d, upgrade granted in cycle %0d",
+               response_cycle(15, line), invalidation_cycle(15, line), response_cycle(14, line));
+    end
+    settle("fence_upgrade");
+
+    // FENCE_TWO_QUEUES
+    // The completion grant of X to core 17 and a later hit of Y for core 17
+    // from another bank wait with resp_ready low. Core 18's read-exclusive
+    // of X sends core 17 an invalidation that must wait for the grant of X,
+    // whichever leaves first. In the first variant the grant of X takes the
+    // port buffer; in the others two hits of bank 0 fill it beforehand, so
+    // both grants wait in their queues and the arbiter picks.
+    for (int variant = 0; variant < 3; variant++) begin
+      int other;
+      line = make_line(0, 26 + variant, 8);
+      other = make_line(1 + variant, 26, 9);
+      request(16, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "fence_two_queues");
+      request(19, other, OP_READ_SHARED, RESP_GRANT_SHARED, "fence_two_queues");
+      resp_mode = 3;
+      cores.hold[16] = 1;
+      since = cycle;
+      void'(send(17, line, OP_READ_SHARED));
+      wait_snoop(line, since, 100, "fence_two_queues");
+      if (variant > 0) begin
+        void'(send(25, make_line(0, 30 + variant, 12), OP_READ_SHARED));
+        void'(send(26, make_line(0, 30 + variant, 13), OP_READ_SHARED));
+      end
+      tick(20);
+      cores.hold[16] = 0;
+      tick(40);
+      void'(send(18, line, OP_READ_EXCLUSIVE));
+      tick(10);
+      void'(send(17, other, OP_READ_SHARED));
+      tick(40);
+      if (response_cycle(17, line) >= since || invalidation_cycle(17, line) >= since) begin
+        fail("fence_two_queues: a beat left with resp_ready low");
+      end
+      resp_mode = variant;
+      wait_response(18, line, since, 400, "fence_two_queues");
+      wait_response(17, other, since, 400, "fence_two_queues");
+      resp_mode = 0;
+      if (last_op(17, line) != RESP_GRANT_SHARED || last_op(18, line) != RESP_GRANT_EXCLUSIVE
+          || last_op(17, other) != RESP_GRANT_SHARED) begin
+        fail("fence_two_queues: wrong responses");
+      end
+      else if (invalidation_cycle(17, line) < since) begin
+        fail("fence_two_queues: core 17 got no invalidation of X");
+      end
+      else if (invalidation_cycle(17, line) <= response_cycle(17, line)) begin
+        fail($sformatf("fence_two_queues: invalidation of X in cycle %0d, the grant of X in cycle %0d",
+                       invalidation_cycle(17, line), response_cycle(17, line)));
+      end
+      else begin
+        $display("case fence_two_queues: ready pattern %0d, grant of Y in cycle %0d, grant of X in cycle %0d, invalidation of X in cycle %0d",
+                 variant, response_cycle(17, other), response_cycle(17, line), invalidation_cycle(17, line));
+      end
+      settle("fence_two_queues");
+    end
+
+    // REREAD_AFTER_NOTICE
+    // Core 20 evicts X and reads it again while core 21's read-shared
+    // invalidates it. The stale invalidation reaches core 20 ahead of the new
+    // grant, so core 20 drops it and keeps the new copy.
+    line = make_line(3, 26, 10);
+    request(20, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "reread_after_notice");
+    cores.hold[20] = 1;
+    since = cycle;
+    void'(send(21, line, OP_READ_SHARED));
+    wait_snoop(line, since, 100, "reread_after_notice");
+    void'(send(20, line, OP_EVICT_NOTICE));
+    wait_response(21, line, since, 300, "reread_after_notice");
+    since = cycle;
+    void'(send(20, line, OP_READ_SHARED));
+    tick(40);
+    cores.hold[20] = 0;
+    wait_response(20, line, since, 300, "reread_after_notice");
+    if (last_op(20, line) != RESP_GRANT_SHARED || !cores.holds_line(20, line)) begin
+      fail("reread_after_notice: core 20 does not hold its new copy");
+    end
+    else if (invalidation_cycle(20, line) >= response_cycle(20, line)) begin
+      fail("reread_after_notice: the invalidation left after the new grant");
+    end
+    else begin
+      $display("case reread_after_notice: invalidation in cycle %0d, new grant in cycle %0d, core 20 keeps its copy",
+               invalidation_cycle(20, line), response_cycle(20, line));
+    end
+    settle("reread_after_notice");
+    request(22, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "reread_after_notice");
+    settle("reread_after_notice");
+
+    // NOTICE_BEFORE_SNOOP
+    // The owner's notice answers core 24's read-shared while snoop_ready low
+    // holds the invalidation. The transaction completes only after the
+    // snoop leaves, and the owner's new read is granted after it.
+    line = make_line(0, 27, 11);
+    request(23, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "notice_before_snoop");
+    snoop_mode = 3;
+    since = cycle;
+    void'(send(24, line, OP_READ_SHARED));
+    tick(20);
+    void'(send(23, line, OP_EVICT_NOTICE));
+    tick(20);
+    request(23, line, OP_READ_SHARED, RESP_RETRY, "notice_before_snoop: read of a pending line");
+    tick(40);
+    if (response_cycle(24, line) >= since) begin
+      fail("notice_before_snoop: completion before its snoop left");
+    end
+    snoop_mode = 0;
+    wait_response(24, line, since, 300, "notice_before_snoop");
+    request_until_granted(23, line, OP_READ_SHARED, RESP_GRANT_SHARED, "notice_before_snoop");
+    if (invalidation_cycle(23, line) < since) begin
+      fail("notice_before_snoop: no invalidation of core 23");
+    end
+    else if (response_cycle(24, line) <= invalidation_cycle(23, line)
+             || response_cycle(23, line) <= invalidation_cycle(23, line)) begin
+      fail($sformatf("notice_before_snoop: invalidation in cycle %0d, grants in cycles %0d and %0d",
+                     invalidation_cycle(23, line), response_cycle(24, line), response_cycle(23, line)));
+    end
+    else begin
+      $display("case notice_before_snoop: invalidation in cycle %0d, completion grant in cycle %0d, new grant to the owner in cycle %0d",
+               invalidation_cycle(23, line), response_cycle(24, line), response_cycle(23, line));
+    end
+    settle("notice_before_snoop");
+
     // RANDOM RACES
     make_pool(1, 3, 40);
     cores.delivery_jitter = 4;
@@ -1154,6 +1356,134 @@ module banting_tb;
       if (cores.holder_count(tags[t]) != 1) begin
         fail($sformatf("line %0d was not installed by its eviction", t));
       end
+    end
+
+    // INSTALL_RETRY
+    // Misses on one tag in a full set, the second on the very next cycle,
+    // while the eviction that the first started waits for the victim's
+    // owner. Only the first may evict; a second copy of the tag would show
+    // in the requests that follow the install.
+    begin
+      int line;
+      int retried;
+      for (int w = 0; w < WAYS; w++) begin
+        request(1 + w, make_line(3, 43, 16'h500 + w), OP_READ_SHARED, RESP_GRANT_SHARED, "install_retry");
+      end
+      line = make_line(3, 43, 16'h508);
+      cores.hold[1] = 1;
+      since = cycle;
+      void'(send(20, line, OP_READ_SHARED));
+      void'(send(21, line, OP_READ_EXCLUSIVE));
+      tick(1);
+      void'(send(22, line, OP_READ_EXCLUSIVE));
+      tick(12);
+      void'(send(23, line, OP_READ_EXCLUSIVE));
+      retried = 0;
+      for (int c = 21; c < 24; c++) begin
+        wait_response(c, line, since, 200, "install_retry");
+        if (last_op(c, line) == RESP_RETRY) begin
+          retried++;
+        end
+        else begin
+          fail($sformatf("install_retry: miss of core %0d got %0d while the install was in flight", c, last_op(c, line)));
+        end
+      end
+      if (response_cycle(20, line) >= since) begin
+        fail("install_retry: the first miss was answered while its victim was held");
+      end
+      if (accept_cycle(21, line) != accept_cycle(20, line) + 1) begin
+        fail($sformatf("install_retry: misses accepted in cycles %0d and %0d", accept_cycle(20, line), accept_cycle(21, line)));
+      end
+      cores.hold[1] = 0;
+      wait_response(20, line, since, 300, "install_retry");
+      if (last_op(20, line) != RESP_GRANT_SHARED) begin
+        fail($sformatf("install_retry: the first miss got %0d", last_op(20, line)));
+      end
+      settle("install_retry");
+      if (cores.holder_count(line) != 1) begin
+        fail($sformatf("install_retry: %0d holders", cores.holder_count(line)));
+      end
+      $display("case install_retry: misses in cycles %0d, %0d, %0d and %0d; %0d retried, the first installed once",
+               accept_cycle(20, line), accept_cycle(21, line), accept_cycle(22, line), accept_cycle(23, line), retried);
+      request(20, line, OP_WRITEBACK, RESP_WRITEBACK_ACK, "install_retry");
+      request(24, line, OP_READ_SHARED, RESP_GRANT_SHARED, "install_retry");
+      request(25, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "install_retry");
+      settle("install_retry");
+    end
+
+    // BACK_TO_BACK_SET
+    // Requests for one line on consecutive cycles each see what the one
+    // before wrote. The broadcasts that follow expect exactly those counts.
+    begin
+      int line;
+      bit consecutive;
+      consecutive = 1;
+      line = make_line(0, 44, 16'h600);
+      since = cycle;
+      for (int c = 30; c < 36; c++) begin
+        void'(send(c, line, OP_READ_SHARED));
+      end
+      for (int c = 30; c < 36; c++) begin
+        wait_response(c, line, since, 200, "back_to_back_set");
+        if (c > 30 && accept_cycle(c, line) != accept_cycle(c - 1, line) + 1) begin
+          consecutive = 0;
+        end
+      end
+      request(36, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "back_to_back_set: broadcast to six sharers");
+      line = make_line(0, 45, 16'h601);
+      since = cycle;
+      void'(send(30, line, OP_READ_SHARED));
+      void'(send(31, line, OP_READ_EXCLUSIVE));
+      void'(send(32, line, OP_READ_SHARED));
+      wait_response(32, line, since, 300, "back_to_back_set");
+      if (accept_cycle(31, line) != accept_cycle(30, line) + 1 || accept_cycle(32, line) != accept_cycle(31, line) + 1) begin
+        consecutive = 0;
+      end
+      settle("back_to_back_set");
+      if (!consecutive) begin
+        fail("back_to_back_set: the requests were not accepted on consecutive cycles");
+      end
+      else begin
+        $display("case back_to_back_set: six read-shared requests and then a read-shared, read-exclusive and read-shared, each on consecutive cycles");
+      end
+    end
+
+    // WRITE_THEN_LOOKUP
+    // A lookup of one set one to four cycles behind a request that writes
+    // another set of the same bank. The written count and the looked-up
+    // state both show in the broadcasts that follow.
+    for (int gap = 1; gap <= 4; gap++) begin
+      int written;
+      int looked;
+      int shared;
+      written = make_line(1, 46 + gap, 16'h700);
+      looked = make_line(1, 52 + gap, 16'h701);
+      shared = make_line(1, 58 + gap, 16'h702);
+      request(40, written, OP_READ_SHARED, RESP_GRANT_SHARED, "write_then_lookup");
+      request(41, looked, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "write_then_lookup");
+      request(42, shared, OP_READ_SHARED, RESP_GRANT_SHARED, "write_then_lookup");
+      request(43, shared, OP_READ_SHARED, RESP_GRANT_SHARED, "write_then_lookup");
+      since = cycle;
+      void'(send(44, written, OP_READ_SHARED));
+      tick(gap);
+      void'(send(41, looked, OP_UPGRADE));
+      tick(gap);
+      void'(send(45, written, OP_READ_SHARED));
+      tick(gap);
+      void'(send(46, shared, OP_READ_EXCLUSIVE));
+      wait_response(41, looked, since, 200, "write_then_lookup");
+      wait_response(46, shared, since, 300, "write_then_lookup");
+      if (last_op(41, looked) != RESP_GRANT_EXCLUSIVE || last_op(46, shared) != RESP_GRANT_EXCLUSIVE) begin
+        fail($sformatf("write_then_lookup: gap %0d, lookups got %0d and %0d", gap, last_op(41, looked), last_op(46, shared)));
+      end
+      if (accept_cycle(41, looked) - accept_cycle(44, written) != gap || accept_cycle(46, shared) - accept_cycle(45, written) != gap) begin
+        fail($sformatf("write_then_lookup: gap %0d, lookups accepted %0d and %0d cycles behind", gap,
+                       accept_cycle(41, looked) - accept_cycle(44, written), accept_cycle(46, shared) - accept_cycle(45, written)));
+      end
+      request(47, written, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "write_then_lookup: broadcast to three sharers");
+      settle("write_then_lookup");
+      $display("case write_then_lookup: gap %0d, the hit behind the write answered %0d cycles after it was taken",
+               gap, response_cycle(41, looked) - accept_cycle(41, looked));
     end
 
     // REPEATED MISSES TO ONE SET
@@ -1297,6 +1627,115 @@ module banting_tb;
       check_truth("twenty acknowledgments each");
     end
 
+    // COMPLETION_ORDER
+    // Four completions of bank 1 become ready in one cycle while read-shared
+    // requests keep the first set's interlock busy. Every requester writes
+    // back the moment its grant leaves the port, so each writeback must meet
+    // the completed line and never count as an answer.
+    for (int round = 0; round < 2; round++) begin
+      int targets [4];
+      int busy;
+      longint grants [4];
+      busy = make_line(1, 240 + 4 * round, 16'h7F);
+      request(39, busy, OP_READ_SHARED, RESP_GRANT_SHARED, "completion_order");
+      for (int i = 0; i < 4; i++) begin
+        targets[i] = make_line(1, 240 + 4 * round + i, 16'h80);
+        request(30 + i, targets[i], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "completion_order");
+        cores.hold[30 + i] = 1;
+      end
+      since = cycle;
+      for (int i = 0; i < 4; i++) begin
+        cores.release_on_grant[cores.record_key(34 + i, targets[i])] = 1;
+        void'(send(34 + i, targets[i], OP_READ_EXCLUSIVE));
+      end
+      tick(40);
+      for (int k = 0; k < 20; k++) begin
+        void'(send(40 + k, busy, OP_READ_SHARED));
+      end
+      tick(round == 0 ? 6 : 12);
+      for (int i = 0; i < 4; i++) begin
+        cores.hold[30 + i] = 0;
+      end
+      for (int i = 0; i < 4; i++) begin
+        wait_response(34 + i, targets[i], since, 300, "completion_order");
+      end
+      tick(20);
+      for (int i = 0; i < 4; i++) begin
+        int key;
+        key = cores.record_key(34 + i, targets[i]);
+        grants[i] = cores.release_grant.exists(key) ? cores.release_grant[key] : -1;
+      end
+      settle("completion_order");
+      for (int i = 0; i < 4; i++) begin
+        if (last_op(34 + i, targets[i]) != RESP_WRITEBACK_ACK || cores.holds_line(34 + i, targets[i])) begin
+          fail($sformatf("completion_order: core %0d did not write back %s", 34 + i, line_name(targets[i])));
+        end
+        request(38, targets[i], OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "completion_order: line after its writeback");
+        request(38, targets[i], OP_WRITEBACK, RESP_WRITEBACK_ACK, "completion_order");
+      end
+      for (int k = 0; k < 20; k++) begin
+        void'(send(40 + k, busy, OP_EVICT_NOTICE));
+      end
+      settle("completion_order");
+      expect_status("completion_order");
+      $display("case completion_order: round %0d, set %0d busy, grants reached the cores in cycles %0d %0d %0d %0d, each written back at once, no error bit",
+               round, 240 + 4 * round, grants[0], grants[1], grants[2], grants[3]);
+    end
+
+    // COMPLETION CREDITS
+    // Eight completions for one set of one bank become ready in one cycle.
+    // Each waits for the one before it to leave the set interlock, so the
+    // bank's completion queue fills and the engine holds the rest until a
+    // credit returns. In banks 1 and 3 every requester writes back the
+    // moment its grant leaves.
+    for (int b = 0; b < BANKS; b++) begin
+      longint since;
+      longint first_grant;
+      longint last_grant;
+      for (int w = 0; w < WAYS; w++) begin
+        void'(send(w, make_line(b, 250, 16'hA0 + w), OP_READ_EXCLUSIVE));
+      end
+      settle("completion credits");
+      for (int w = 0; w < WAYS; w++) begin
+        cores.hold[w] = 1;
+      end
+      since = cycle;
+      for (int w = 0; w < WAYS; w++) begin
+        if (b % 2 == 1) begin
+          cores.release_on_grant[cores.record_key(8 + w, make_line(b, 250, 16'hA0 + w))] = 1;
+        end
+        void'(send(8 + w, make_line(b, 250, 16'hA0 + w), OP_READ_EXCLUSIVE));
+      end
+      tick(40);
+      for (int w = 0; w < WAYS; w++) begin
+        cores.hold[w] = 0;
+      end
+      settle("completion credits");
+      first_grant = -1;
+      last_grant = -1;
+      for (int w = 0; w < WAYS; w++) begin
+        int line;
+        int key;
+        line = make_line(b, 250, 16'hA0 + w);
+        key = cores.record_key(8 + w, line);
+        if (last_op(8 + w, line) != (b % 2 == 1 ? RESP_WRITEBACK_ACK : RESP_GRANT_EXCLUSIVE)) begin
+          fail($sformatf("completion credits: core %0d got %0d for %s", 8 + w, last_op(8 + w, line), line_name(line)));
+        end
+        if (cores.last_response_cycle.exists(key) && b % 2 == 0) begin
+          first_grant = first_grant < 0 || cores.last_response_cycle[key] < first_grant ? cores.last_response_cycle[key] : first_grant;
+          last_grant = cores.last_response_cycle[key] > last_grant ? cores.last_response_cycle[key] : last_grant;
+        end
+      end
+      expect_status("completion credits");
+      if (b % 2 == 0) begin
+        $display("completion credits: bank %0d, eight grants for one set reached the cores in cycles %0d to %0d", b,
+                 first_grant, last_grant);
+      end
+      else begin
+        $display("completion credits: bank %0d, eight completions for one set, each written back at once", b);
+      end
+    end
+
     // EVERY BANK AT ONCE
     make_pool(2, 10, 100);
     snoop_mode = 1;
@@ -1306,6 +1745,228 @@ module banting_tb;
     tick(2000);
     snoop_mode = 0;
     resp_mode = 0;
+  endtask
+
+  // COUNTERS
+  // Every id of every bank in flight at once, each with one broadcast. The
+  // network holds the acknowledgments until every snoop has left and then
+  // lets them go, grouped by transaction or shuffled, in bursts of random
+  // size on random lanes. With excess set, each transaction's last
+  // acknowledgment is followed at once by a copy. A count above 64 comes
+  // from holders that read the line again, as core obligation 1 allows for,
+  // and each such core answers once for every time it was counted.
+  task automatic broadcast_round(input int tag, input int first_count, input int spread, input bit shuffle,
+                                 input bit excess, input bit pressure, input string what);
+    int lines [BANKS][IDS_PER_BANK];
+    int requester [BANKS][IDS_PER_BANK];
+    int counts [BANKS][IDS_PER_BANK];
+    int snoops_before;
+    int lowest;
+    int highest;
+    int repeats;
+    lowest = 127;
+    highest = 0;
+    repeats = 0;
+
+    // SHARERS
+    // Consecutive requests go to different banks and sets, so the set
+    // interlock never slows them.
+    for (int i = 0; i < IDS_PER_BANK; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        lines[b][i] = make_line(b, 160 + i, tag);
+        counts[b][i] = first_count + (i * 7 + b * 13 + tag) % spread;
+        requester[b][i] = counts[b][i] >= CORES ? (16 * b + i) % CORES : (16 * b + i + counts[b][i]) % CORES;
+        lowest = counts[b][i] < lowest ? counts[b][i] : lowest;
+        highest = counts[b][i] > highest ? counts[b][i] : highest;
+      end
+    end
+    for (int k = 0; k < highest; k++) begin
+      cores.repeat_reads = k >= CORES;
+      for (int i = 0; i < IDS_PER_BANK; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (k < counts[b][i]) begin
+            void'(send((16 * b + i + k) % CORES, lines[b][i], OP_READ_SHARED));
+          end
+        end
+      end
+      if (k == CORES - 1 || k == highest - 1) begin
+        wait_quiet(2 * offers.size() + 1000, what);
+      end
+    end
+    cores.repeat_reads = 0;
+    if (highest <= CORES) begin
+      check_truth(what);
+    end
+
+    // BROADCASTS WITH THE ACKNOWLEDGMENTS HELD
+    cores.ack_hold = 1;
+    snoops_before = board.snoops;
+    for (int attempt = 0; attempt < 4 && board.snoops - snoops_before < OUTSTANDING; attempt++) begin
+      longint since;
+      since = cycle;
+      for (int i = 0; i < IDS_PER_BANK; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          if (attempt == 0 || last_op(requester[b][i], lines[b][i]) == RESP_RETRY) begin
+            void'(send(requester[b][i], lines[b][i], counts[b][i] >= CORES ? OP_UPGRADE : OP_READ_EXCLUSIVE));
+          end
+        end
+      end
+      tick(300);
+    end
+    if (board.snoops - snoops_before != OUTSTANDING) begin
+      fail($sformatf("%s: %0d broadcasts left, expected %0d", what, board.snoops - snoops_before, OUTSTANDING));
+    end
+    tick(4);
+
+    // RELEASE
+    for (int i = 0; i < IDS_PER_BANK; i++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int k = CORES; k < counts[b][i]; k++) begin
+          ack_t ack;
+          ack.id = snoop_id[lines[b][i]];
+          ack.core = 6'((16 * b + i + k) % CORES);
+          ack.due = cycle;
+          cores.acks.push_back(ack);
+          repeats++;
+        end
+      end
+    end
+    if (excess) begin
+      for (int id = 0; id < OUTSTANDING; id++) begin
+        for (int k = cores.acks.size() - 1; k >= 0; k--) begin
+          if (cores.acks[k].id == id) begin
+            cores.acks.insert(k + 1, cores.acks[k]);
+            break;
+          end
+        end
+      end
+    end
+    if (shuffle) begin
+      cores.acks.shuffle();
+    end
+    $display("%s: %0d acknowledgments for counts %0d to %0d, %0d of them for repeated reads", what, cores.acks.size(), lowest,
+             highest, repeats);
+    cores.ack_scatter = 1;
+    cores.ack_hold = 0;
+    resp_mode = pressure ? 1 : 0;
+    snoop_mode = pressure ? 1 : 0;
+    wait_quiet(6000, what);
+    resp_mode = 0;
+    snoop_mode = 0;
+    cores.ack_scatter = 0;
+    check_truth(what);
+  endtask
+
+  task automatic test_counters();
+    longint since;
+    logic [6:0] notice_ids [$];
+    logic [6:0] excess_ids [$];
+
+    // HIGH COUNTS
+    broadcast_round(16'h60, 32, 33, 0, 0, 0, "counts 32 to 64, grouped");
+    broadcast_round(16'h61, 32, 33, 1, 0, 1, "counts 32 to 64, shuffled, both readies random");
+
+    // COUNTS ABOVE 64
+    broadcast_round(16'h63, 80, 41, 0, 0, 0, "counts 80 to 120, grouped");
+
+    // EXCESS ON EVERY COUNTER
+    broadcast_round(16'h62, 8, 33, 0, 1, 0, "counts 8 to 40 with an excess acknowledgment each");
+    if (!board.excess_error) begin
+      fail("excess acknowledgments left no error");
+    end
+    expect_status("excess on every counter");
+    ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h02);
+    board.excess_error = 0;
+    expect_status("excess cleared");
+
+    // EVERY ID IN TURN
+    // Cores 48 to 63 own one blocking line per id and never see their
+    // invalidations, so the ids below the one under test stay busy and the
+    // lowest free id moves up by one each step. At each id, a notice answers
+    // a directed invalidation while snoop_ready low holds the snoop, and
+    // then, one bank at a time, an acknowledgment and its copy arrive in one
+    // cycle and STATUS must show the excess.
+    for (int j = 0; j < IDS_PER_BANK; j++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send((4 * j + b) % 48, make_line(b, 192 + j, 16'h90), OP_READ_EXCLUSIVE));
+        void'(send((4 * j + b + 2) % 48, make_line(b, 192 + j, 16'h92), OP_READ_EXCLUSIVE));
+        void'(send(48 + (4 * j + b) % 16, make_line(b, 192 + j, 16'h91), OP_READ_EXCLUSIVE));
+      end
+    end
+    settle("owners");
+    for (int c = 48; c < CORES; c++) begin
+      cores.hold[c] = 1;
+    end
+    for (int j = 0; j < IDS_PER_BANK; j++) begin
+      logic [7:0] data;
+      logic [7:0] result;
+
+      // NOTICE AHEAD OF ITS SNOOP
+      snoop_mode = 3;
+      since = cycle;
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send((4 * j + b + 1) % 48, make_line(b, 192 + j, 16'h90), OP_READ_SHARED));
+      end
+      tick(20);
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send((4 * j + b) % 48, make_line(b, 192 + j, 16'h90), OP_EVICT_NOTICE));
+      end
+      tick(30);
+      for (int b = 0; b < BANKS; b++) begin
+        if (response_cycle((4 * j + b + 1) % 48, make_line(b, 192 + j, 16'h90)) >= since) begin
+          fail($sformatf("notice ahead of its snoop: %s completed before its snoop left",
+                         line_name(make_line(b, 192 + j, 16'h90))));
+        end
+      end
+      snoop_mode = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        int key;
+        wait_response((4 * j + b + 1) % 48, make_line(b, 192 + j, 16'h90), since, 300, "notice ahead of its snoop");
+        key = cores.record_key((4 * j + b) % 48, make_line(b, 192 + j, 16'h90));
+        if (snoop_target_id.exists(key) && invalidation_cycle((4 * j + b) % 48, make_line(b, 192 + j, 16'h90)) >= since) begin
+          notice_ids.push_back(snoop_target_id[key]);
+        end
+      end
+
+      // EXCESS, ONE COUNTER AT A TIME
+      for (int b = 0; b < BANKS; b++) begin
+        int key;
+        since = cycle;
+        cores.duplicate_acks = 1;
+        request((4 * j + b + 3) % 48, make_line(b, 192 + j, 16'h92), OP_READ_SHARED, RESP_GRANT_SHARED, "excess in turn");
+        key = cores.record_key((4 * j + b + 2) % 48, make_line(b, 192 + j, 16'h92));
+        if (snoop_target_id.exists(key) && invalidation_cycle((4 * j + b + 2) % 48, make_line(b, 192 + j, 16'h92)) >= since) begin
+          excess_ids.push_back(snoop_target_id[key]);
+        end
+        tick(50);
+        ring_read(RING_ADDR_STATUS, data, result);
+        if (!board.excess_error || result !== RING_RESULT_OK || data !== {5'd0, board.idle_error, 2'b11}) begin
+          fail($sformatf("excess in turn: %s, STATUS reads %h result %h", line_name(make_line(b, 192 + j, 16'h92)), data,
+                         result));
+        end
+        ring_write_done(RING_ADDR_ERROR_CLEAR, 8'h02);
+        board.excess_error = 0;
+        tick(50);
+      end
+
+      // BLOCKERS
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send((4 * j + b + 5) % 48, make_line(b, 192 + j, 16'h91), OP_READ_SHARED));
+      end
+      tick(20);
+    end
+    for (int c = 48; c < CORES; c++) begin
+      cores.hold[c] = 0;
+    end
+    settle("every id in turn");
+    notice_ids = notice_ids.unique();
+    excess_ids = excess_ids.unique();
+    $display("every id in turn: notices ahead of their snoops on %0d ids, excess alone on %0d ids", notice_ids.size(),
+             excess_ids.size());
+    if (notice_ids.size() != OUTSTANDING || excess_ids.size() != OUTSTANDING) begin
+      fail($sformatf("every id in turn reached %0d and %0d ids, expected %0d", notice_ids.size(), excess_ids.size(),
+                     OUTSTANDING));
+    end
   endtask
 
   // DUPLICATED ACKNOWLEDGMENTS
@@ -1425,8 +2086,8 @@ module banting_tb;
     expect_register(RING_ADDR_CONTROL, 8'h01, "CONTROL after reset");
     expect_register(RING_ADDR_STATUS, 8'h01, "STATUS after reset");
     ring_read(RING_ADDR_ERROR_CLEAR, data, result);
-    if (data !== 8'h00) begin
-      fail($sformatf("ERROR_CLEAR reads %h", data));
+    if (data !== 8'h00 || result !== RING_RESULT_OK) begin
+      fail($sformatf("ERROR_CLEAR reads %h with result %h, expected 00 with result 01", data, result));
     end
     for (int address = 4; address < 256; address += 37) begin
       ring_read(8'(address), data, result);
@@ -1445,6 +2106,12 @@ module banting_tb;
     ring_write(8'h9C, 8'hFF, result);
     if (result !== RING_RESULT_UNKNOWN) begin
       fail($sformatf("write to register 9C: result %h", result));
+    end
+    for (int address = 4; address < 256; address += 53) begin
+      ring_write(8'(address), 8'(address * 7 + 3), result);
+      if (result !== RING_RESULT_UNKNOWN) begin
+        fail($sformatf("write to register %h: result %h", address, result));
+      end
     end
     expect_register(RING_ADDR_ID, RING_ID_VALUE, "ID after writes");
     expect_status("STATUS after writes");
@@ -1847,6 +2514,7 @@ module banting_tb;
       "evictions": test_evictions();
       "exhaustion": test_exhaustion();
       "duplicate_ack": test_duplicate_ack();
+      "counters": test_counters();
       "ready_toggle": test_ready_toggle();
       "ring": test_ring();
       "reset_core": test_reset_core();
@@ -1859,6 +2527,10 @@ module banting_tb;
     settle("end of run");
     expect_status("end of run");
     errors += board.errors + cores.errors;
+    if (cores.releases_checked > 0) begin
+      $display("case no_notice_with_upgrade: %0d notices and writebacks checked against the outstanding tags, %0d held back beside a request",
+               cores.releases_checked, cores.releases_held);
+    end
     $display("FIGURE cycles %0d", cycle);
     $display("%s: %0d cycles, %0d requests, %0d responses (%0d retries), %0d snoops, %0d lane acknowledgments, %0d transactions, %0d settled late, %0d retries for resources",
              test_name, cycle, accepted, board.responses, board.retries, board.snoops, board.lane_acks,

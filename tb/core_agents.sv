@@ -38,10 +38,18 @@ package core_agents;
     int touched [int];
     ack_t acks [$];
     int outstanding;
+    bit release_on_grant [int];
+    longint release_grant [int];
+    request_packet_t releases [$];
+    int releases_checked;
+    int releases_held;
     int duplicate_acks;
     int ack_backlog;
     bit ack_shuffle;
     bit ack_draining;
+    bit ack_hold;
+    bit ack_scatter;
+    bit repeat_reads;
 
     // NETWORK DELAYS
     int delivery_jitter;
@@ -52,11 +60,14 @@ package core_agents;
     longint now;
     logic [2:0] last_response [int];
     longint last_response_cycle [int];
+    longint port_cycle [int];
 
     function new();
       forget();
       errors = 0;
       now = 0;
+      releases_checked = 0;
+      releases_held = 0;
       delivery_jitter = 0;
       ack_jitter = 0;
     endfunction
@@ -86,11 +97,18 @@ package core_agents;
       acks.delete();
       last_response.delete();
       last_response_cycle.delete();
+      port_cycle.delete();
+      release_on_grant.delete();
+      release_grant.delete();
+      releases.delete();
       outstanding = 0;
       duplicate_acks = 0;
       ack_backlog = 0;
       ack_shuffle = 0;
       ack_draining = 0;
+      ack_hold = 0;
+      ack_scatter = 0;
+      repeat_reads = 0;
     endfunction
 
     function int record_key(int core, int line);
@@ -128,9 +146,14 @@ package core_agents;
       int tag;
       packet = '0;
       if (requested[core].exists(line)) begin
+        if (op == OP_WRITEBACK || op == OP_EVICT_NOTICE) begin
+          releases_held++;
+        end
         return 0;
       end
-      if ((op == OP_READ_SHARED || op == OP_READ_EXCLUSIVE) && holds[core].exists(line)) begin
+      // Core obligation 1, which a test may lift for read-shared
+      if ((op == OP_READ_SHARED || op == OP_READ_EXCLUSIVE) && holds[core].exists(line)
+          && !(repeat_reads && op == OP_READ_SHARED)) begin
         return 0;
       end
       if ((op == OP_WRITEBACK || op == OP_EVICT_NOTICE) && !holds[core].exists(line)) begin
@@ -155,6 +178,7 @@ package core_agents;
       packet.line_tag = line[25:10];
       touched[line] = 1;
       if (op == OP_WRITEBACK || op == OP_EVICT_NOTICE) begin
+        check_release(core, line, op);
         drop(core, line);
       end
       if (op != OP_EVICT_NOTICE) begin
@@ -165,6 +189,18 @@ package core_agents;
         outstanding++;
       end
       return 1;
+    endfunction
+
+    // Core obligation 5, held against the tag table rather than the
+    // request map that the core consults before it sends
+    function void check_release(int core, int line, logic [2:0] op);
+      releases_checked++;
+      for (int t = 0; t < 256; t++) begin
+        if (tag_busy[core][t] && tag_line[core][t] == line) begin
+          fail($sformatf("core %0d sends op %0d for %s with its op %0d (tag %0d) outstanding", core, op,
+                         $sformatf("b%0d s%0d t%h", line[1:0], line[9:2], line[25:10]), tag_op[core][t], t));
+        end
+      end
     endfunction
 
     function void drop(int core, int line);
@@ -187,6 +223,9 @@ package core_agents;
 
     function void push_response(response_packet_t packet, longint cycle);
       delivery_t item;
+      if (tag_busy[packet.core][packet.req_tag]) begin
+        port_cycle[record_key(packet.core, tag_line[packet.core][packet.req_tag])] = cycle;
+      end
       item.is_snoop = 0;
       item.response = packet;
       item.snoop = '0;
@@ -244,6 +283,14 @@ package core_agents;
           return;
         end
         take(core, line, packet.opcode == RESP_GRANT_EXCLUSIVE ? HELD_EXCLUSIVE : HELD_SHARED);
+        if (release_on_grant.exists(record_key(core, line))) begin
+          request_packet_t writeback;
+          release_on_grant.delete(record_key(core, line));
+          release_grant[record_key(core, line)] = now;
+          if (issue(core, line, OP_WRITEBACK, writeback)) begin
+            releases.push_back(writeback);
+          end
+        end
       end
       else if (packet.opcode == RESP_WRITEBACK_ACK && op != OP_WRITEBACK) begin
         fail($sformatf("core %0d got a writeback-ack for op %0d", core, op));
@@ -294,15 +341,29 @@ package core_agents;
       end
     endfunction
 
-    // Up to eight acknowledgments that are due, in order
+    // Up to eight acknowledgments that are due, in order. Scattered, a cycle
+    // carries a random number of them on randomly chosen lanes.
     function void take_acks(longint cycle, output logic [7:0] valid, output logic [127:0] data);
       int count;
+      int limit;
       int lane;
       int first_lane;
+      int order [LANES];
       valid = '0;
       data = '0;
       count = 0;
       first_lane = $urandom_range(LANES - 1);
+      for (int i = 0; i < LANES; i++) begin
+        order[i] = (first_lane + i) % LANES;
+      end
+      limit = LANES;
+      if (ack_scatter) begin
+        order.shuffle();
+        limit = $urandom_range(LANES, 1);
+      end
+      if (ack_hold) begin
+        return;
+      end
       if (acks.size() >= ack_backlog) begin
         if (ack_backlog > 0 && !ack_draining && ack_shuffle) begin
           acks.shuffle();
@@ -315,10 +376,10 @@ package core_agents;
       if (ack_backlog > 0 && !ack_draining) begin
         return;
       end
-      while (count < LANES && acks.size() > 0 && acks[0].due <= cycle) begin
+      while (count < limit && acks.size() > 0 && acks[0].due <= cycle) begin
         ack_t ack;
         ack = acks.pop_front();
-        lane = (first_lane + count) % LANES;
+        lane = order[count];
         valid[lane] = 1;
         data[16 * lane +: 16] = {3'($urandom), ack.core, ack.id};
         count++;

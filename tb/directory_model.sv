@@ -57,6 +57,7 @@ package directory_model;
     bit applied;
     bit granted;
     snoop_record record;
+    transaction after [$];
   endclass
 
   class snoop_record;
@@ -600,10 +601,12 @@ package directory_model;
     // REQUEST QUEUE OF EACH BANK
     function void commit(request_entry entry, outcome_t result);
       int set;
+      transaction completed [$];
       set = entry.packet.set;
       for (int w = 0; w < WAYS; w++) begin
         if (result.applied[w]) begin
-          apply(transactions[txn_index(directory[entry.bank][set][w])]);
+          completed.push_back(transactions[txn_index(directory[entry.bank][set][w])]);
+          apply(completed[completed.size() - 1]);
         end
       end
       entry.evaluated = 1;
@@ -633,6 +636,7 @@ package directory_model;
         result.ways[t.way].state = STATE_PENDING;
         result.ways[t.way].txn = t.index;
         entry.txn = t;
+        t.after = completed;
         expected_snoops[entry.bank].push_back(t);
         txn_started++;
       end
@@ -800,11 +804,19 @@ package directory_model;
       foreach (unanswered[bank][i]) begin
         request_entry earlier;
         earlier = unanswered[bank][i];
-        if (earlier.seq < t.seq && (!earlier.response_seen || earlier.response_cycle > record.cycle)) begin
+        if (earlier.seq < t.seq && (!earlier.response_seen || earlier.response_cycle >= record.cycle)) begin
           fail($sformatf("snoop %s left before the response to core %0d tag %0d produced ahead of it",
                          line_name(line_of(packet.bank, packet.set, packet.line_tag)), earlier.packet.core,
                          earlier.packet.req_tag));
           break;
+        end
+      end
+      // A lookup that saw a completion's state comes after its grant
+      foreach (t.after[i]) begin
+        if (!t.after[i].granted || t.after[i].grant_cycle >= record.cycle) begin
+          fail($sformatf("snoop %s left before the grant to core %0d tag %0d of the completion that it follows",
+                         line_name(line_of(packet.bank, packet.set, packet.line_tag)), t.after[i].requester,
+                         t.after[i].req_tag));
         end
       end
       while (unanswered[bank].size() > 0 && unanswered[bank][0].response_seen) begin
