@@ -98,3 +98,14 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - not run
      - --
      - passed in 13 min 31 s; ``inv_engine:mutants`` open (25 of 30)
+   * - CI2
+     - 098fb3c
+     - all
+     - ``.ci/run`` on a clean clone, with the twelve-run bench
+     - as P2
+     - as P2
+     - not run
+     - not run
+     - not run
+     - --
+     - passed in 14 min 4 s; mutants pass at every level

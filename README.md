@@ -30,12 +30,12 @@ derates, so every slack that crosses an SRAM is an estimate. Runs are listed in
 |---|---|---|---|
 | Core clock at SS, after placement | 1.0 GHz, WNS no worse than -50 ps | WNS 0 and TNS 0 at every level (worst slack: bank +1.6 ps, engine +1.9 ps, top +84.2 ps) | P2, 71cd5a0 |
 | Hold at FF | no violation | not run: needs the clock tree | -- |
-| Request rate | at least 1.0 per cycle | 1.000 | CI1 bench `test=workload`, 71cd5a0 |
-| Acknowledgment rate | at least 8.0 per cycle | 8.000 | CI1 `test=workload`, 71cd5a0 |
-| Directory hit, port to port | at most 12 cycles | 9 | CI1 `test=latency`, 71cd5a0 |
-| Last acknowledgment to completion | at most 7 cycles | 6 | CI1 `test=latency`, 71cd5a0 |
-| Notice standing in for the last acknowledgment | stated: 13 cycles | 13 | CI1 `test=latency`, 71cd5a0 |
-| Fill bus | exactly 2 cycles | 2 | CI1 `test=latency`, checked every cycle in every run, 71cd5a0 |
+| Request rate | at least 1.0 per cycle | 1.000 | CI2 bench `test=workload`, 098fb3c |
+| Acknowledgment rate | at least 8.0 per cycle | 8.000 | CI2 `test=workload`, 098fb3c |
+| Directory hit, port to port | at most 12 cycles | 9 | CI2 `test=latency`, 098fb3c |
+| Last acknowledgment to completion | at most 7 cycles | 6 | CI2 `test=latency`, 098fb3c |
+| Notice standing in for the last acknowledgment | stated: 13 cycles | 13 | CI2 `test=latency`, 098fb3c |
+| Fill bus | exactly 2 cycles | 2 | CI2 `test=latency`, checked every cycle in every run, 098fb3c |
 | Cells, synthesized (estimates) | bank 22,000, engine 19,000, top 10,000 | 8,138, 20,643, 6,140 (every flop a scan flop) | P2, 71cd5a0 |
 | `OUTSTANDING` | 32 to 128, nearest the estimates | 128 | S1, e64e8f7 |
 | Utilization at floorplan | bank 52%, engine 54% | 52.5%, 54.1% (after placement 52.6%, 54.4%) | P2, 71cd5a0 |
@@ -43,9 +43,9 @@ derates, so every slack that crosses an SRAM is an estimate. Runs are listed in
 | Outline | about 1.2:1, channels at most 12 um | 275.1 x 229.2 um (1.20:1), channel 11.34 um | P2, 71cd5a0 |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; floorplan check passes at every level | P2, 71cd5a0 |
 | Scan chains | about 1,000 flops, one domain each | bank 2 x 1,054; engine 4 x 852; top 2 x 1,071 on `clk`, 1 x 38 on `ring_clk` | P2, 71cd5a0 |
-| Port budgets | as in the specification | constrained; `signoff --early` passes at every level | CI1, 71cd5a0 |
+| Port budgets | as in the specification | constrained; `signoff --early` passes at every level | CI2, 098fb3c |
 | Static IR drop | at most 3% per rail (partitions 1%, top 2%) | not run | -- |
-| Bench, coverage, mutants | pass | bench and mutants pass at the bank and the top; engine mutants 25 of 30 (85% needed), open | CI1, 71cd5a0 |
+| Bench and mutants | pass at every level | 12 runs pass; mutants caught: bank 30 of 30, engine 27 of 30, top 28 of 30 (bars 85%), control logic 20 of 20 at each | CI2, 098fb3c |
 | Sign-off | SIGNOFF PASS at every level | **not signed off**: no routed database yet | -- |
 
 ## What is closed and what is open
@@ -60,7 +60,10 @@ timing at SS after placement.
 Open, and listed in [signoff/pending](signoff/pending): everything after
 placement (clock trees, hold, routing, GDS, extraction, IR drop, DRC and LVS),
 so the design is **not signed off**. The bank is far below its size estimate
-(see [runs/sizing.rst](runs/sizing.rst)).
+(see [runs/sizing.rst](runs/sizing.rst)). Five mutants survive within the bars
+(engine completion select order, one completion credit counter bit, a counter's
+reached flag, and one clock gate's inverted clock); the bench has no test that
+tells them apart yet.
 
 ## Tools
 
