@@ -1,5 +1,4 @@
 LEVELS = dir_bank inv_engine banting_dir
-THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_LIST ?= LVT RVT SLVT
@@ -22,20 +21,28 @@ include flow/dir_bank.mk flow/inv_engine.mk flow/banting_dir.mk
 # The flow SDC of a level. Files beside it count as its inputs, since it may
 # source them.
 sdc = constraints/$(1)/flow.sdc
-views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/views/$(block).lef \
-  $(BUILD)/$(block)/views/$(block)_slow.lib $(BUILD)/$(block)/views/$(block)_fast.lib)
+# A level reads its blocks' routed views, or their placed ones with
+# BLOCK_VIEWS=views, as CI does before any block is routed.
+BLOCK_VIEWS ?= views_final
+block_view_target = $(if $(filter views,$(BLOCK_VIEWS)),views,views-final)
+views = $(foreach block,$($(1)_BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block).lef \
+  $(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_slow.lib $(BUILD)/$(block)/$(BLOCK_VIEWS)/$(block)_fast.lib)
 
-export PLATFORM_DIR VT_LIST THREADS CLOCK_PERIOD FLATTEN_MODULES DONT_USE
-level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) MACROS="$($(1)_MACROS)" \
+# Each level runs at a pinned thread count, because detailed routing gives
+# other results at another count. THREADS on the command line overrides it.
+threads = $(if $(THREADS),$(THREADS),$($(1)_THREADS))
+
+export PLATFORM_DIR VT_LIST CLOCK_PERIOD FLATTEN_MODULES DONT_USE
+level_env = LEVEL=$(1) THREADS=$(call threads,$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) LEVEL_DIR=$(BUILD)/$(1) MACROS="$($(1)_MACROS)" \
   BLOCKS="$($(1)_BLOCKS)" SDC_FILE=$(call sdc,$(1))
 # The picture is drawn without a display.
 openroad = env $(call level_env,$(1)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -exit
-settings = $(1) $(THREADS) $(VT_LIST) $(CLOCK_PERIOD) $($(1)_MACROS) $($(1)_BLOCKS) $(call sdc,$(1))
+settings = $(1) $(call threads,$(1)) $(VT_LIST) $(CLOCK_PERIOD) $($(1)_MACROS) $($(1)_BLOCKS) $(call sdc,$(1))
 common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $(wildcard $(dir $(call sdc,$(1)))*)
 
 # Stage targets are never files, so each one runs its stage script, which
 # skips the work when the digest of its inputs is unchanged.
-STAGES = synth floorplan pdn global place views
+STAGES = synth floorplan pdn global place views cts route final views-final
 .PHONY: place ci-flow $(foreach stage,$(STAGES),$(LEVELS:%=$(stage)-%))
 .SECONDEXPANSION:
 
@@ -53,7 +60,7 @@ $(LEVELS:%=synth-%): synth-%:
 	yosys -c flow/synth.tcl
 
 # FLOORPLAN
-$(LEVELS:%=floorplan-%): floorplan-%: synth-% $$(foreach block,$$($$*_BLOCKS),views-$$(block))
+$(LEVELS:%=floorplan-%): floorplan-%: synth-% $$(foreach block,$$($$*_BLOCKS),$$(block_view_target)-$$(block))
 	@STAGE_INPUTS="$(BUILD)/$*/1_synth.v flow/floorplan.tcl $(call common_tcl,$*) $(call views,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/2_floorplan.odb" \
@@ -94,6 +101,46 @@ $(LEVELS:%=views-%): views-%: place-%
 	env VIEW_CORNER=typical $(call openroad,$*) flow/views.tcl && \
 	env VIEW_CORNER=fast $(call openroad,$*) flow/views.tcl'
 
+# CLOCK TREE
+# A level with blocks balances against their routed trees, whose latency
+# their final clock reports give.
+$(LEVELS:%=cts-%): cts-%: place-%
+	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/cts.tcl $(call common_tcl,$*) $(call views,$*) \
+	  $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/reports/6_final_clock.txt)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/5_cts.odb" \
+	flow/stage.sh $(BUILD)/$*/5_cts.sha256 $(BUILD)/$*/logs/5_cts.log \
+	$(call openroad,$*) flow/cts.tcl
+
+# ROUTING
+$(LEVELS:%=route-%): route-%: cts-%
+	@STAGE_INPUTS="$(BUILD)/$*/5_cts.odb flow/route.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/6_route.odb" \
+	flow/stage.sh $(BUILD)/$*/6_route.sha256 $(BUILD)/$*/logs/6_route.log \
+	$(call openroad,$*) flow/route.tcl
+
+# FINISHING
+# Fill, the database, DEF, netlist and GDS that sign-off reads.
+$(LEVELS:%=final-%): final-%: route-%
+	@STAGE_INPUTS="$(BUILD)/$*/6_route.odb flow/final.tcl $(call common_tcl,$*) $(call views,$*) \
+	  $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/6_final.gds)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.v $(BUILD)/$*/6_final.gds $(BUILD)/$*/6_final.spef" \
+	flow/stage.sh $(BUILD)/$*/6_final.sha256 $(BUILD)/$*/logs/6_final.log \
+	$(call openroad,$*) flow/final.tcl
+
+# The routed partition's views for the top, in views_final beside the placed
+# ones, one session a corner.
+$(LEVELS:%=views-final-%): views-final-%: final-%
+	@STAGE_INPUTS="$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.spef flow/final.tcl $(call common_tcl,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/views_final/$*.lef $(BUILD)/$*/views_final/$*_slow.lib $(BUILD)/$*/views_final/$*_typical.lib $(BUILD)/$*/views_final/$*_fast.lib" \
+	flow/stage.sh $(BUILD)/$*/views_final.sha256 $(BUILD)/$*/logs/views_final.log \
+	sh -c 'env VIEW_CORNER=slow $(call openroad,$*) flow/final.tcl && \
+	env VIEW_CORNER=typical $(call openroad,$*) flow/final.tcl && \
+	env VIEW_CORNER=fast $(call openroad,$*) flow/final.tcl'
+
 # CI
 # Both partitions through placement and their views, so that the top's
 # constraints are checked against real arcs, and the top through synthesis.
@@ -107,6 +154,12 @@ ci-flow: global-dir_bank views-dir_bank views-inv_engine synth-banting_dir
 .PHONY: ci model
 ci:
 	scripts/ci.sh
+
+# Every level rebuilt to GDS, then the sign-off command at each level and the
+# project's own checks, outside CI.
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # The protocol models, outside CI.
 model:

@@ -1,2 +1,3 @@
 banting_dir_MACROS =
 banting_dir_BLOCKS = dir_bank inv_engine
+banting_dir_THREADS = 8

@@ -179,3 +179,160 @@ proc build_level_grid {} {
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid blocks -layers {M7 M8}
 }
+
+# CLOCK TREE
+# The blocks' clock pins hang on a trunk of their own. It starts beside the
+# clk port at the channel's east end, runs west along the upper part of the
+# channel to the middle of the bank row, and there splits into three
+# buffers of equal depth: one between the pins of banks 0 and 1, one between
+# banks 2 and 3, and one over the engine's pin. A block's registers are
+# clocked at the arrival on its pin plus its own tree's insertion delay, which
+# the block's final clock report gives. The side that comes out earlier, the
+# top's registers or the blocks' registers, is then delayed by buffers at
+# its root until the two means at SS lie within one buffer's delay.
+set trunk_step 50.0
+set balance_limit 24
+
+proc block_clock_latency {block corner} {
+  set file build/$block/reports/6_final_clock.txt
+  if {![file exists $file]} {
+    error "cts: $file is missing, the top needs the routed block"
+  }
+  foreach line [split [exec cat $file] \n] {
+    if {[regexp "^clk $corner registers \\d+ latency_ps min \\S+ mean (\\S+)" $line -> mean]} {
+      return [expr {$mean * 1e-12}]
+    }
+  }
+  error "cts: $file has no mean latency of clk at $corner"
+}
+
+proc clock_buffer {name master x y from} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block clknet_$name]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $from
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Mean latency of the top's registers and of the blocks' registers at SS,
+# in seconds.
+proc clock_means {pins} {
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name registers means
+  set top [dict get $means slow]
+  set sum 0.0
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
+    set sum [expr {$sum + $arrival + [block_clock_latency [[$inst getMaster] getName] slow]}]
+  }
+  return [list $top [expr {$sum / [llength $pins]}]]
+}
+
+proc place_level_block_clocks {pins} {
+  global trunk_step balance_limit primary_tag
+  set block [ord::get_db_block]
+  set dbu 1000.0
+  set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_tag]
+  set branch [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_tag]
+  set delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+
+  # Pins by block, and the channel under the bank row.
+  set bank_pins {}
+  foreach iterm $pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    if {[regexp {u_bank(\d+)} [$inst getName] -> index]} {
+      lappend bank_pins [list $index [expr {$x / $dbu}] $iterm]
+      set bank_bottom [expr {[[$inst getBBox] yMin] / $dbu}]
+    } else {
+      set engine_pin [list [expr {$x / $dbu}] $iterm]
+      set engine_top [expr {[[$inst getBBox] yMax] / $dbu}]
+    }
+  }
+  if {[llength $bank_pins] != 4 || ![info exists engine_pin]} {
+    error "cts: expected four bank clock pins and one engine clock pin, found [llength $pins] pins"
+  }
+  set bank_pins [lsort -integer -index 0 $bank_pins]
+  set y [expr {$bank_bottom - 2.7}]
+  set west [lindex $bank_pins 0 1]
+  set east [lindex $bank_pins 3 1]
+  set middle [expr {($west + $east) / 2}]
+
+  # TRUNK
+  set port_net [[$block findBTerm clk] getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    lappend roots $iterm
+  }
+  set port_x [expr {[[[$block findBTerm clk] getBBox] xMin] / $dbu}]
+  set x [expr {$port_x - 6.0}]
+  set net [clock_buffer clkbuf_block_trunk_0 $strong $x $y $port_net]
+  set index 1
+  while {$x - $trunk_step > $middle} {
+    set x [expr {$x - $trunk_step}]
+    set net [clock_buffer clkbuf_block_trunk_$index $strong $x $y $net]
+    incr index
+  }
+  set trunk_start [$block findInst clkbuf_block_trunk_0]
+  set trunk_end [clock_buffer clkbuf_block_trunk_$index $strong $middle $y $net]
+
+  # BRANCHES
+  set pairs [list west {0 1} east {2 3}]
+  foreach {side indices} $pairs {
+    set first [lindex $bank_pins [lindex $indices 0]]
+    set second [lindex $bank_pins [lindex $indices 1]]
+    set x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
+    set net [clock_buffer clkbuf_block_$side $branch $x $y $trunk_end]
+    [lindex $first 2] connect $net
+    [lindex $second 2] connect $net
+  }
+  set net [clock_buffer clkbuf_block_engine $branch [lindex $engine_pin 0] [expr {$engine_top + 2.7}] $trunk_end]
+  [lindex $engine_pin 1] connect $net
+
+  # BALANCE
+  # Buffers go in at the root of whichever side is early: between the port
+  # and the register tree's root, or at the trunk's start.
+  foreach clock [all_clocks] {
+    set_propagated_clock $clock
+  }
+  set added 0
+  while 1 {
+    lassign [clock_means $pins] top blocks
+    puts [format "cts: mean clock latency at SS, top registers %.1f ps, block registers %.1f ps" \
+      [expr {$top * 1e12}] [expr {$blocks * 1e12}]]
+    set gap [expr {($blocks - $top) * 1e12}]
+    if {abs($gap) < 10.0} {
+      break
+    }
+    if {$added >= $balance_limit} {
+      error "cts: $added balance buffers leave the means [format %.1f $gap] ps apart"
+    }
+    if {$gap > 0} {
+      set loads $roots
+      set name clkbuf_balance_top_$added
+    } else {
+      set loads [list [$trunk_start findITerm A]]
+      set name clkbuf_balance_blocks_$added
+    }
+    set first [[lindex $loads 0] getInst]
+    set box [$first getBBox]
+    set net [clock_buffer $name $delay [expr {[$box xMin] / $dbu - 1.0}] [expr {[$box yMin] / $dbu}] $port_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    if {$gap > 0} {
+      set roots [list [[$block findInst $name] findITerm A]]
+    } else {
+      set trunk_start [$block findInst $name]
+    }
+    incr added
+  }
+  puts "cts: $added balance buffers"
+}

@@ -3,7 +3,8 @@
 # the column and the width follows from the utilization.
 set utilization 0.52
 set macro_height 42.0
-set core_height [expr {4 * $macro_height}]
+set macro_gap 0.576
+set core_height [expr {4 * $macro_height + 3 * $macro_gap}]
 set core_margin_x 1.08
 set core_margin_y 1.08
 set macro_row_halo 1.08
@@ -18,8 +19,11 @@ set placement_density 0.62
 set scan_chains {clk rest}
 
 # Macro m holds ways 2m and 2m+1 and sits m macros above the core's south
-# edge. R0 puts the pins on the west side, towards the logic.
+# edge. R0 puts the pins on the west side, towards the logic. Abutted macros
+# leave rd_out[0], 48 nm above a macro's edge, within M4's wide-metal spacing
+# of the obstruction below, so the column keeps a gap of 12 M4 tracks.
 proc place_level_macros {} {
+  global macro_gap
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set core [$block getCoreArea]
@@ -35,7 +39,7 @@ proc place_level_macros {} {
     set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
     set x [expr {[$core xMax] / double($dbu) - $width}]
-    set y [expr {[$core yMin] / double($dbu) + $index * $height}]
+    set y [expr {[$core yMin] / double($dbu) + $index * ($height + $macro_gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   }
 }

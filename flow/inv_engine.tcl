@@ -108,7 +108,11 @@ proc place_level_ports {} {
 # span, against the north edge and its message pins. A fence is only as tall
 # as its counters need at 60% density, so the snoop queues and completion
 # select keep the south strip. The lane registers feed all four quarters, so
-# they are fenced in the middle of that strip.
+# they are fenced in the middle of that strip. Fenced at the west end instead,
+# beside their pins, their paths on to the far counters missed by 168 ps at
+# global route. Each lane input gets a buffer of its own, which the placer
+# puts between the pin and the fence, so the port's driver no longer drives
+# the 75 um of wire alone.
 set counter_density 0.60
 set lane_fence_width 0.3
 
@@ -137,6 +141,20 @@ proc place_level_regions {} {
   set middle [expr {($west + $east) / 2}]
   fence lanes [list [expr {$middle - $lane_fence_width * $quarter / 2}] [expr {[$core yMin] / double($dbu)}] \
     [expr {$middle + $lane_fence_width * $quarter / 2}] $counter_bottom] {^ack_(valid|id)_q}
+
+  # LANE INPUT BUFFERS
+  global primary_tag
+  set index 0
+  foreach port [ports_matching {ack_valid* ack_data*}] {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$primary_tag \
+      -buffer_name lane_input_$index -net_name lane_input_$index
+    foreach iterm [$net getITerms] {
+      [$iterm getInst] setPlacementStatus NONE
+    }
+    incr index
+  }
+  puts "floorplan: $index lane inputs buffered"
 }
 
 # POWER GRID

@@ -14,8 +14,14 @@ foreach vt $::env(VT_LIST) {
 foreach macro $::env(MACROS) {
   read_lef $platform/lef/$macro.lef
 }
+
+# Blocks' views, routed unless BLOCK_VIEWS names the placed ones.
+set block_views views_final
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  set block_views $::env(BLOCK_VIEWS)
+}
 foreach block $::env(BLOCKS) {
-  read_lef build/$block/views/$block.lef
+  read_lef build/$block/$block_views/$block.lef
 }
 
 # TIMING LIBRARIES
@@ -39,7 +45,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
   foreach block $::env(BLOCKS) {
-    read_liberty -corner $corner build/$block/views/${block}_$corner.lib
+    read_liberty -corner $corner build/$block/$block_views/${block}_$corner.lib
   }
 }
 
@@ -172,6 +178,59 @@ proc report_area_figures {stage} {
   puts $report [format "slvt_pct %.1f" [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
   close $report
   puts [exec cat $file]
+}
+
+# MARGINS
+# Hold is repaired with a margin, because the SRAM inputs need about 50 ps of
+# hold and a block's hold reads a few ps worse in flat timing than alone.
+set setup_margin 10
+set hold_margin 15
+
+# Hold at FF, and each clock's insertion delay and its spread over the
+# registers at both corners, once the tree is built. The spread is the skew
+# between any two registers, related or not.
+proc report_clock_figures {stage} {
+  set reports $::env(LEVEL_DIR)/reports
+  set scene [sta::find_scene fast]
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  set hold_tns [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]
+  set report [open $reports/${stage}_clock.txt w]
+  puts $report [format "hold_wns_ps %.1f" [expr {min($hold, 0.0)}]]
+  puts $report [format "hold_worst_slack_ps %.1f" $hold]
+  puts $report [format "hold_tns_ps %.1f" $hold_tns]
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    dict for {corner mean} $means {
+      set times {}
+      dict for {pin corners} $pins {
+        lappend times [dict get $corners $corner]
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      puts $report [format "%s %s registers %d latency_ps min %.1f mean %.1f max %.1f spread_ps %.1f" \
+        $name $corner [llength $times] [expr {$low * 1e12}] [expr {$mean * 1e12}] \
+        [expr {$high * 1e12}] [expr {($high - $low) * 1e12}]]
+    }
+  }
+  close $report
+  report_clock_skew -setup -scenes slow -digits 1 > $reports/${stage}_skew.txt
+  report_clock_skew -hold -scenes fast -digits 1 >> $reports/${stage}_skew.txt
+  report_checks -scenes fast -path_delay min -group_path_count 10 -digits 1 -format end \
+    > $reports/${stage}_hold.txt
+  puts [exec cat $reports/${stage}_clock.txt $reports/${stage}_skew.txt]
+}
+
+# PARASITICS
+# The kit has one set of extraction rules, so both corners read the same
+# SPEF. Each corner reads it on its own, since a single read leaves the fast
+# corner's hold a few ps off.
+proc read_extracted_parasitics {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
 }
 
 # Tie cells, and buffers behind them, whose last load went to a scan

@@ -34,7 +34,12 @@ for level in $levels; do
     failed+=("$level early")
     continue
   fi
-  signoff run "signoff/$level.toml" --early "$database" -j "$threads" || failed+=("$level early")
+  # The top reads the blocks' placed views, since CI routes no block.
+  views=()
+  if [ "$level" = banting_dir ]; then
+    views=(-D views=views)
+  fi
+  signoff run "signoff/$level.toml" --early "$database" "${views[@]}" -j "$threads" || failed+=("$level early")
 done
 
 # FLOORPLAN AND SCAN

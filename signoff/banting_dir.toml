@@ -1,6 +1,11 @@
 include = "signoff/banting_dir.limits.toml"
 design = "designs/banting_dir.json"
 
+# The blocks' routed views; CI's early run names the placed ones with
+# -D views=views.
+[vars]
+views = "views_final"
+
 [files]
 synth = "build/banting_dir/1_synth.v"
 odb = "build/banting_dir/6_final.odb"
@@ -26,15 +31,15 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # PARTITIONS
 [[macro]]
 name = "dir_bank"
-lef = "build/dir_bank/views/dir_bank.lef"
+lef = "build/dir_bank/$views/dir_bank.lef"
 gds = "build/dir_bank/6_final.gds"
-lib = { slow = "build/dir_bank/views/dir_bank_slow.lib", typical = "build/dir_bank/views/dir_bank_typical.lib", fast = "build/dir_bank/views/dir_bank_fast.lib" }
+lib = { slow = "build/dir_bank/$views/dir_bank_slow.lib", typical = "build/dir_bank/$views/dir_bank_typical.lib", fast = "build/dir_bank/$views/dir_bank_fast.lib" }
 
 [[macro]]
 name = "inv_engine"
-lef = "build/inv_engine/views/inv_engine.lef"
+lef = "build/inv_engine/$views/inv_engine.lef"
 gds = "build/inv_engine/6_final.gds"
-lib = { slow = "build/inv_engine/views/inv_engine_slow.lib", typical = "build/inv_engine/views/inv_engine_typical.lib", fast = "build/inv_engine/views/inv_engine_fast.lib" }
+lib = { slow = "build/inv_engine/$views/inv_engine_slow.lib", typical = "build/inv_engine/$views/inv_engine_typical.lib", fast = "build/inv_engine/$views/inv_engine_fast.lib" }
 
 # SCAN
 [[inserted]]

@@ -43,3 +43,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched after placement; the RTL ties scan_out low"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["resp_payload[2]"]
+reason = "the bank answers with grant-shared, grant-exclusive, writeback-ack and retry, codes 0 to 3, so the high opcode bit of the shared response layout is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cmp_payload[22]"]
+reason = "the completion's install bit serves the engine's record; the bank knows an install from its own transaction table"

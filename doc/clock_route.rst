@@ -1,0 +1,237 @@
+Banting-DIR clock tree, routing and finishing
+=============================================
+
+The two partitions go on from placement (``4_place.odb``) to a routed and
+filled database, a GDS and a netlist, which sign-off reads, and to timing
+views of the routed block for the top. Each step is one OpenROAD script with
+its checkpoint under ``build/LEVEL``, run again only when the digest of its
+inputs changes, as for the earlier stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Checkpoint
+     - Work
+   * - ``make cts-LEVEL``
+     - ``flow/cts.tcl``
+     - ``5_cts.odb``
+     - clock tree, macro clock buffers, SDC read again on the built tree, setup and hold repair, detailed placement
+   * - ``make route-LEVEL``
+     - ``flow/route.tcl``
+     - ``6_route.odb``, ``6_route.spef``
+     - M4 tracks on the macro pins, global route, repair on its parasitics, antenna check, detailed route, extraction
+   * - ``make final-LEVEL``
+     - ``flow/final.tcl``
+     - ``6_final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``
+     - fillers, database, DEF, netlist, GDS streamed by KLayout, extraction and reports
+   * - ``make views-final-LEVEL``
+     - ``flow/final.tcl`` with ``VIEW_CORNER``
+     - ``views_final/LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - abstract and one timing model a corner from the routed block and its SPEF, each corner in its own session
+
+``make place`` and ``make ci-flow`` are unchanged. The top still builds on the
+partitions' placed views in ``views/``; the routed views stand beside them in
+``views_final/`` until the top moves to them.
+
+Clock tree
+----------
+
+Both corners stay loaded, SS for setup and FF for hold. The settings, with
+their reasons:
+
+- The platform estimates clock wires at 51 ohm/um, an average over the lower
+  layers. The tree routes on M4 to M6, so ``set_wire_rc -clock -layer M5``
+  gives the estimate of the layer that carries most of it (19 ohm/um).
+- The tree uses BUFx4, BUFx8 and BUFx12 of the first Vt of the list (LVT),
+  with a BUFx12 at the root and sink clustering.
+- The tree builder gives macros a tree of their own, balanced apart from the
+  registers. The macro clock pins are therefore taken off the clock net before
+  the build. Afterwards each gets a BUFx4 of its own beside it, fed from the
+  net that feeds the leaf buffer nearest to it, so the macro is clocked about
+  when its neighbouring registers are. Hung straight on the nearest leaf net,
+  the bank's top macro was 83 ps later than its leaf at FF, behind 74 um of
+  wire, because the leaves cluster with the logic near the south edge.
+- The port budgets count from the registers' mean clock arrival, which exists
+  only once the tree is built. The flow SDC is read again after the build
+  with ``::clock_tree_built`` set to 1, so every port delay refers to a
+  register at the mean arrival, with the clock propagated. Every later stage
+  sets it before reading the SDC.
+- Setup is repaired at SS with a 10 ps margin, then hold at FF with a 15 ps
+  margin. The SRAMs want 50 ps of hold at their inputs, and a block's hold
+  reads 4 to 6 ps worse in flat timing than alone, so the margin stays in the
+  block. The scan enable is left free in the flow SDC, so the shift paths
+  (QN to SI of the next flop) get hold repair too, and most hold buffers go
+  there.
+
+Routing
+-------
+
+- Signals route on M2 to M6 and the clock on M4 to M6. Global routing keeps
+  50% of M2, 35% of M3 and 20% of M4 to M6 free, against the platform's flat
+  25%, because M1 is left to pin access and M2 carries the short hops between
+  the rails.
+- The macro pins are 24 nm squares on M4, and the router reaches a pin off
+  the M4 tracks only with jogs. The bank's macros stand on a 42 um pitch from
+  a core edge at 1.08 um, which puts every SRAM pin half a pitch (24 nm) off
+  the platform's tracks, and its first pass then left 7,682 markers, 1,906 of
+  them M4's rectangle rule. The engine's record file at y = 5.13 um has its
+  pins, 96 nm apart, 6 nm off the tracks, and the router found no path to
+  some of them. ``flow/route.tcl`` therefore moves the M4 tracks onto the
+  macro pins when all of them share one offset. The engine's lane ports on
+  M4 then stand 6 nm off the tracks, at a pitch of over 200 nm.
+- The bank's macros abut in their column, and ``rd_out[0]`` is 48 nm above a
+  macro's lower edge, which is closer than M4's spacing to the obstruction of
+  the macro under it. Those three markers stay after routing. The floorplan
+  must leave a gap between the macros (see Open points).
+- After global routing the wire parasitics of the routes replace the
+  placement estimates, and slew, setup and hold are repaired once more, with
+  the moved cells routed again incrementally.
+- The technology LEF states no antenna rules and the kit has no diode, so
+  ``check_antennas`` can only pass. It stays in the flow to stop it if either
+  changes.
+- Detailed routing runs up to 64 iterations. The markers left are counted
+  from its report.
+- The database is written before extraction, which drops the router's
+  patches. The kit has one set of extraction rules, so both corners read the
+  same SPEF, each corner on its own.
+
+Finishing
+---------
+
+- Fillers are the plain ``FILLER`` and ``FILLERxp5`` cells of the first Vt.
+  Decap cells carry M1 shapes that can break spacing to wires routed before
+  them, so none is added after routing.
+- The netlist leaves the fillers out.
+- The GDS is streamed by KLayout from the DEF with the platform's layer map
+  and every Vt's cell layouts, with the ORFS merge script. The cells stay
+  instances. The technology's LEF paths in the generated ``klayout.lyt``
+  count from the DEF's folder. The kit has no layout for ``fakeram_256x64``
+  or ``fakeregfile_64x64``, so the merge runs with ``GDS_ALLOW_EMPTY`` set to
+  ``fake.*`` and both stay empty cells, which sign-off treats as black boxes.
+
+Results
+-------
+
+Figures from ``build/LEVEL/reports``. Setup is at SS, hold at FF, both with
+the SDC's uncertainty. The latency is the mean clock arrival at the
+registers, and the spread is the largest difference between any two of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dir_bank``
+     - ``inv_engine``
+   * - setup WNS, TNS after the tree stage (ps)
+     - 0, 0 (+12.3)
+     - -9.1, -58.0
+   * - hold WNS, TNS at FF after the tree stage (ps)
+     - 0, 0 (+12.9)
+     - -11.4, -98.7
+   * - latency, spread at SS after the tree stage (ps)
+     - 229.2, 31.4
+     - 286.7, 34.9
+   * - latency, spread at FF after the tree stage (ps)
+     - 133.1, 31.1
+     - 169.1, 30.1
+   * - global route overflow
+     - 0
+     - 0
+   * - setup WNS, TNS after global route and repair (ps)
+     - 0, 0 (+9.7)
+     - -19.4, -3,315.4
+   * - setup WNS, TNS after detailed route, extracted (ps)
+     - 0, 0 (+1.7)
+     - -36.1, -1,375.4
+   * - hold WNS, TNS at FF after detailed route, extracted (ps)
+     - 0, 0 (+11.0)
+     - 0, 0 (+10.5)
+   * - latency, spread at SS after routing (ps)
+     - 212.8, 23.0
+     - 282.8, 38.6
+   * - latency, spread at FF after routing (ps)
+     - 120.5, 19.6
+     - 161.4, 23.6
+   * - router markers
+     - 3 (M4 spacing between stacked macros)
+     - 0
+   * - cells, utilization, SLVT after routing
+     - 12,614, 55.8%, 3.2%
+     - 26,247, 61.9%, 4.7%
+   * - time of the tree, route and final stages (s)
+     - 38, 1,911, 27
+     - 103, 1,429, 48
+
+The bank's worst setup path after routing runs from an SRAM output through
+the tag compare to ``u_lookup/b3_write_macro`` in 12 levels. The engine
+misses in two places:
+
+- The lane inputs (-36.1 ps, ``ack_data[48]`` to ``ack_valid_q[24]``). The
+  lane registers are clocked 50 ps ahead of the mean arrival, from which the
+  700 ps budget counts, and the pin drives 22 fF of wire to the middle fence
+  (176 ps of slew) into a hold buffer that repair put in series on the pin.
+- A counter's ``ready`` through the completion select to another bank's
+  counter or select (-25 ps, 13 levels), across the width of the block.
+
+Sign-off of the bank
+--------------------
+
+The whole sign-off run on the bank's final database and GDS says SIGNOFF
+FAIL. Every check that the pending list still holds open for want of a
+routed database now passes its own items, so those rows of the list are
+stale for the bank. Three checks stay open on their own findings:
+
+- routing: the three M4 spacing markers between the stacked macros
+- structure: ``resp_payload[2]`` is a constant output and ``cmp_payload[22]``
+  an unread input, which the configuration does not list as allowed
+- record: no row yet for the bank in the record of sign-off runs
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+     - Limit
+   * - setup slack, func at SS (ns)
+     - 0.0017
+     - 0
+   * - hold slack, func at FF (ns)
+     - 0.0110
+     - 0
+   * - clock skew, latency (ns)
+     - 0.023, 0.213
+     - --
+   * - port skew (ns)
+     - 0.011
+     - 0.030 or 5% of the period
+   * - clock slew (ps)
+     - 46.3
+     - 60
+   * - static IR drop
+     - 0.25%
+     - 1.0%
+   * - power at TT (mW)
+     - 22.6
+     - --
+   * - DRC markers beyond a stock block's
+     - 0
+     - 0
+   * - router markers
+     - 3
+     - 0
+
+
+Open points
+-----------
+
+- The bank's macros need a gap in their column, and an origin that puts their
+  pins on the M4 tracks without moving them. Macro m at
+  1.08 + 0.024 + 42.288m um gives a 0.288 um gap, which clears M4's spacing,
+  and a 42.288 um pitch, which is a multiple of the 48 nm M4 pitch, so the
+  stage's track move would no longer be needed. The column then grows by
+  0.888 um, and the core height with it.
+- The engine's record file needs a y origin on a multiple of 48 nm, such as
+  4.32 or 6.48 um, which are also on the 0.27 um row grid.
+- The routed views in ``views_final/`` are not yet read by the top.

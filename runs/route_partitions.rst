@@ -1,0 +1,170 @@
+Clock tree and routing of the partitions
+========================================
+
+Run R1 takes both partitions on from the placement of run P2 with
+``make final-dir_bank views-final-dir_bank THREADS=8`` and
+``make route-inv_engine THREADS=8``. The placed databases are the same bytes
+as in P2 (the thread count changes no result up to the clock tree). Timing is
+at SS for setup and at FF for hold, with 5% OCV, the SDC's uncertainty and the
+port budgets counted from the registers' mean clock arrival. The SRAM views
+are typical only, so slack through an SRAM is an estimate.
+
+Macro clock pins
+----------------
+
+The tree builder put the bank's four SRAM clock pins, together with the 44
+clock gates, on a tree of their own (``Clock net "clk" for macros has 48
+sinks``). The flow now takes the macro clock pins off the net before the
+build. The first attempt then hung each pin on the nearest leaf net. The
+leaves cluster with the logic near the south edge, so the top macro's pin was
+74 um from its leaf buffer and was clocked 83 ps after it at FF:
+
+.. code-block:: text
+
+   26.3  141.5 ^ clkbuf_leaf_6_clk_regs/Y (BUFx8_ASAP7_75t_L)
+   83.2  224.7 ^ g_array[3].u_array.u_macro/clk (fakeram_256x64)
+
+Each macro clock pin now gets a BUFx4 beside it, fed from the net that feeds
+the nearest leaf buffer. The four macros are then clocked at 152 to 174 ps at
+FF, against 123 to 154 ps for the registers. In the engine the record file's
+``wclk`` has setup and hold arcs but no clock-to-output arc, so
+``is_register_clock`` missed it. The selection uses ``is_clock`` instead, and
+both ``wclk`` and ``rclk`` get their buffer.
+
+Hold repair with a 15 ps margin added 2,536 buffers in the bank, most of them
+on the scan paths from QN to the next flop's SI, which have no logic and 20
+to 30 ps of clock spread to cover at FF.
+
+Macro pins off the M4 tracks
+----------------------------
+
+The bank's first detailed route left 7,682 markers after its first pass and
+886 after the second, with 1,906 of M4's rectangle rule and 770 shorts on M4
+in the first pass, and pin access warned for every SRAM pin:
+
+.. code-block:: text
+
+   [WARNING DRT-0418] Term g_array\[1\].u_array.u_macro/rd_out[5] has no pins on routing grid
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Rect Only            0      0      0      0      0   1906      0      0      0      0
+   Short                0    178      7    104      5    770    490     98      0      1
+
+Within the macro the pin centres lie at 60 nm plus multiples of 288 nm. With
+the macros at 1.08 + 42m um, every centre falls at 36 nm modulo the M4 pitch
+of 48 nm, half a pitch from the tracks at 12 nm. The route stage now moves the M4 tracks
+onto the macro pins. With the tracks moved, no pin access warning was left,
+the first pass left 3,760 markers (none of the rectangle rule) and the
+second 625.
+
+The engine's record file stands at y = 5.13 um, which leaves its pins 6 nm
+off the tracks at a pitch of 96 nm. Its first detailed route, with the
+tracks kept for the lane ports on M4, stopped in the first pass:
+
+.. code-block:: text
+
+   Failed to find a path between pin u_record_file.u_macro/wmask_in[48] and source aps:
+   [ERROR DRT-0255] Maze Route cannot find path of net net1021 in worker of routeBox ( 155610 23940 ) ( 159600 27930 ).
+
+The route stage now moves the tracks in the engine too, and the lane ports,
+at over 200 nm pitch, stand 6 nm off them.
+
+Markers between stacked macros
+------------------------------
+
+The bank's detailed route ended with three markers, which stayed from the
+fourth pass to the last:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   srcs: inst:g_array\[2\].u_array.u_macro net:g_array\[3\].u_array.rd_out\[0\]
+   bbox = (31.9880, 127.0800) - (32.0120, 127.1280) on Layer M4
+
+``rd_out[0]`` is 48 nm above its macro's lower edge, and the macros of the
+column abut, so the pin's shape is 48 nm from the M4 obstruction of the macro
+under it, below M4's spacing. Every macro but the lowest has it. No wire can
+cure it. The macros need a gap, which the floorplan must leave.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dir_bank``
+     - Setup WNS, TNS (ps)
+     - Worst setup slack (ps)
+     - Hold WNS, TNS at FF (ps)
+     - Latency SS, FF (ps)
+     - Spread SS, FF (ps)
+     - Overflow
+     - Markers
+     - Time (s)
+   * - placement (P2)
+     - 0, 0
+     - +1.6
+     - not judged
+     - ideal
+     - ideal
+     - --
+     - --
+     - 17
+   * - tree built, before repair
+     - -75.3, -5,181.9
+     - -75.3
+     - -50.5, -6,835.9
+     - 230.5, 133.9
+     - 30.0, 29.8
+     - --
+     - --
+     - --
+   * - after the clock tree stage
+     - 0, 0
+     - +12.3
+     - 0, 0 (+12.9)
+     - 229.2, 133.1
+     - 31.4, 31.1
+     - --
+     - --
+     - 42
+   * - global route, before repair
+     - -48.8, -321.8
+     - -48.8
+     - 0, 0 (+12.1)
+     - 233.2, 129.9
+     - 27.3, 24.6
+     - 0
+     - --
+     - --
+   * - global route, after repair
+     - 0, 0
+     - +9.7
+     - 0, 0 (+11.8)
+     - 235.8, 131.4
+     - 24.3, 21.2
+     - 0
+     - --
+     - --
+   * - detailed route, extracted
+     - 0, 0
+     - +1.7
+     - 0, 0 (+11.0)
+     - 212.8, 120.5
+     - 23.0, 19.6
+     - 0
+     - 3
+     - 1,911
+   * - final, extracted
+     - 0, 0
+     - +1.7
+     - 0, 0 (+11.0)
+     - 212.8, 120.5
+     - 23.0, 19.6
+     - --
+     - 3
+     - 27
+
+The worst setup path after routing runs from an SRAM output (``rd_out[59]``
+of macro 0) through the tag compare to ``u_lookup/b3_write_macro[2]`` in 12
+levels. The bank has 12,614 cells (9,654 after placement) and 55.8%
+utilization without the fillers, and 3.2% of its cells are SLVT.

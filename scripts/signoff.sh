@@ -1,0 +1,58 @@
+#!/bin/bash
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${JOBS:-8}
+levels="dir_bank inv_engine banting_dir"
+failed=()
+summary=()
+
+# BUILD
+# Every level to GDS, the partitions with their routed views first.
+if ! make final-banting_dir; then
+  echo "signoff: the build stopped, nothing was judged"
+  exit 1
+fi
+
+# SIGN-OFF
+# The partitions first, since the top's levels check reads their runs.
+for level in $levels; do
+  log=build/signoff/$level.log
+  mkdir -p build/signoff
+  signoff run "signoff/$level.toml" -j "$jobs" > "$log" 2>&1
+  verdict=$(tail -n 1 "$log")
+  summary+=("$level: $verdict")
+  case "$verdict" in
+    "SIGNOFF PASS"*) ;;
+    *) failed+=("$level sign-off") ;;
+  esac
+done
+
+# OWN CHECKS
+# What the command does not judge: scan shift through every chain, the
+# four-state reset simulation, utilization and SLVT share, and flat timing.
+own() {
+  local name=$1
+  shift
+  local log=build/signoff/own_$name.log
+  if "$@" > "$log" 2>&1; then
+    summary+=("$name: pass")
+  else
+    summary+=("$name: FAIL, see $log")
+    failed+=("$name")
+  fi
+}
+for level in $levels; do
+  own "scan_shift_$level" scripts/scan_shift "$level"
+  own "cells_floorplan_$level" scripts/check_cells "$level" "build/$level/2_floorplan.odb"
+  own "cells_final_$level" scripts/check_cells "$level" "build/$level/6_final.odb"
+done
+own four_state scripts/four_state
+own flat_timing scripts/flat_timing
+
+printf 'signoff: %s\n' "${summary[@]}"
+if [ ${#failed[@]} -gt 0 ]; then
+  printf 'signoff: open: %s\n' "${failed[@]}"
+  exit 1
+fi
+echo "signoff: every level signed off and every own check passed"
