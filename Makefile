@@ -42,7 +42,7 @@ common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $(wildcard $(dir $(call s
 
 # Stage targets are never files, so each one runs its stage script, which
 # skips the work when the digest of its inputs is unchanged.
-STAGES = synth floorplan pdn global place views cts route final views-final
+STAGES = synth floorplan pdn global place views cts route eco final views-final
 .PHONY: place ci-flow $(foreach stage,$(STAGES),$(LEVELS:%=$(stage)-%))
 .SECONDEXPANSION:
 
@@ -102,11 +102,8 @@ $(LEVELS:%=views-%): views-%: place-%
 	env VIEW_CORNER=fast $(call openroad,$*) flow/views.tcl'
 
 # CLOCK TREE
-# A level with blocks balances against their routed trees, whose latency
-# their final clock reports give.
 $(LEVELS:%=cts-%): cts-%: place-%
-	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/cts.tcl $(call common_tcl,$*) $(call views,$*) \
-	  $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/reports/6_final_clock.txt)" \
+	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/cts.tcl $(call common_tcl,$*) $(call views,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/5_cts.odb" \
 	flow/stage.sh $(BUILD)/$*/5_cts.sha256 $(BUILD)/$*/logs/5_cts.log \
@@ -120,10 +117,20 @@ $(LEVELS:%=route-%): route-%: cts-%
 	flow/stage.sh $(BUILD)/$*/6_route.sha256 $(BUILD)/$*/logs/6_route.log \
 	$(call openroad,$*) flow/route.tcl
 
+# ECO
+# Setup and hold mended on the routed database with its extracted
+# parasitics, where routing left a miss; otherwise the database goes on.
+$(LEVELS:%=eco-%): eco-%: route-%
+	@STAGE_INPUTS="$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl $(call common_tcl,$*) $(call views,$*)" \
+	STAGE_SETTINGS="$(call settings,$*)" \
+	STAGE_OUTPUTS="$(BUILD)/$*/6_eco.odb" \
+	flow/stage.sh $(BUILD)/$*/6_eco.sha256 $(BUILD)/$*/logs/6_eco.log \
+	$(call openroad,$*) flow/eco.tcl
+
 # FINISHING
 # Fill, the database, DEF, netlist and GDS that sign-off reads.
-$(LEVELS:%=final-%): final-%: route-%
-	@STAGE_INPUTS="$(BUILD)/$*/6_route.odb flow/final.tcl $(call common_tcl,$*) $(call views,$*) \
+$(LEVELS:%=final-%): final-%: eco-%
+	@STAGE_INPUTS="$(BUILD)/$*/6_eco.odb flow/final.tcl $(call common_tcl,$*) $(call views,$*) \
 	  $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/6_final.gds)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/6_final.odb $(BUILD)/$*/6_final.def $(BUILD)/$*/6_final.v $(BUILD)/$*/6_final.gds $(BUILD)/$*/6_final.spef" \

@@ -185,26 +185,13 @@ proc build_level_grid {} {
 # clk port at the channel's east end, runs west along the upper part of the
 # channel to the middle of the bank row, and there splits into three
 # buffers of equal depth: one between the pins of banks 0 and 1, one between
-# banks 2 and 3, and one over the engine's pin. A block's registers are
-# clocked at the arrival on its pin plus its own tree's insertion delay, which
-# the block's final clock report gives. The side that comes out earlier, the
-# top's registers or the blocks' registers, is then delayed by buffers at
-# its root until the two means at SS lie within one buffer's delay.
+# banks 2 and 3, and one over the engine's pin. The blocks' views carry their
+# own trees' insertion delay on the clock pin, so the arrival there is the
+# blocks' registers' arrival. The side that comes out earlier, the top's
+# registers or the blocks' registers, is then delayed by buffers at its root
+# until the two means at SS lie within 10 ps.
 set trunk_step 50.0
 set balance_limit 24
-
-proc block_clock_latency {block corner} {
-  set file build/$block/reports/6_final_clock.txt
-  if {![file exists $file]} {
-    error "cts: $file is missing, the top needs the routed block"
-  }
-  foreach line [split [exec cat $file] \n] {
-    if {[regexp "^clk $corner registers \\d+ latency_ps min \\S+ mean (\\S+)" $line -> mean]} {
-      return [expr {$mean * 1e-12}]
-    }
-  }
-  error "cts: $file has no mean latency of clk at $corner"
-}
 
 proc clock_buffer {name master x y from} {
   set block [ord::get_db_block]
@@ -229,7 +216,7 @@ proc clock_means {pins} {
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    set sum [expr {$sum + $arrival + [block_clock_latency [[$inst getMaster] getName] slow]}]
+    set sum [expr {$sum + $arrival}]
   }
   return [list $top [expr {$sum / [llength $pins]}]]
 }
@@ -335,4 +322,48 @@ proc place_level_block_clocks {pins} {
     incr added
   }
   puts "cts: $added balance buffers"
+}
+
+# FENCES AND NEW CELLS
+# The placer keeps every cell outside a fence unless it is a member, and
+# the fences cover the north strip and both side regions. Clock and repair
+# buffers that the tools put there, beside the registers that they serve,
+# would otherwise be legalized into the channel, up to 180 um away. So each
+# new cell joins the fence that it stands in before every legalization.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set fences {}
+  foreach region [$block getRegions] {
+    set group [$block findGroup [$region getName]]
+    foreach box [$region getBoundaries] {
+      lappend fences [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach fence $fences {
+      lassign $fence x0 y0 x1 y1 group
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  puts "placement: $joined new cells joined the fence they stand in"
+}
+
+rename detailed_placement stock_detailed_placement
+proc detailed_placement {args} {
+  join_fences
+  stock_detailed_placement {*}$args
 }
