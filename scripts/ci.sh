@@ -61,6 +61,39 @@ elif ! grep -q "FAIL pins: 1 ports on the wrong side: {req_credit on north" "$lo
   failed+=("check_floorplan bad case")
 fi
 
+# OWN CHECKS
+# The four-state reset simulation on the RTL, the cell check and the scan
+# shift on the placed bank, each also on its bad input, which must fail.
+expect_failure() {
+  local name=$1
+  local pattern=$2
+  shift 2
+  local log=build/ci/${name}_bad.log
+  if "$@" > "$log" 2>&1; then
+    echo "ci: $name passed its bad input, see $log"
+    failed+=("$name bad case")
+  elif ! grep -q "$pattern" "$log"; then
+    echo "ci: $name failed its bad input for another reason, see $log"
+    failed+=("$name bad case")
+  fi
+}
+
+scripts/four_state > build/ci/four_state.log 2>&1 || failed+=("four_state")
+bad_rtl=build/ci/four_state_bad
+rm -rf "$bad_rtl"
+mkdir -p "$bad_rtl"
+cp -r rtl "$bad_rtl/"
+patch -s -d "$bad_rtl" -p1 < tests/cases/four_state_queue_valid_no_reset.patch
+expect_failure four_state "FOUR-STATE FAIL" scripts/four_state "$bad_rtl/rtl"
+
+scripts/check_cells dir_bank build/dir_bank/4_place.odb > build/ci/check_cells.log 2>&1 || failed+=("check_cells")
+expect_failure check_cells "FAIL slvt" scripts/check_cells dir_bank tests/cases/cells_bank_slvt_heavy.def
+
+scripts/scan_shift dir_bank build/dir_bank/4_place.odb --work build/ci/scan > build/ci/scan_shift.log 2>&1 \
+  || failed+=("scan_shift")
+expect_failure scan_shift "chain 1 .* broken" scripts/scan_shift dir_bank build/dir_bank/4_place.odb \
+  --work build/ci/scan_bad --break tests/cases/scan_break_bank_chain1.sed
+
 if [ ${#failed[@]} -gt 0 ]; then
   printf 'ci: failed: %s\n' "${failed[@]}"
   exit 1
