@@ -37,6 +37,19 @@ proc cell_state {} {
 }
 set before [cell_state]
 
+# Cells on a port's net stay as they are. The router could not reach a
+# resized lane input buffer again from its port, which stands off the tracks
+# that the route stage moved onto the macro pins (DRT-0206).
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
@@ -82,7 +95,10 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
-global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+# The routed wires around the touched nets fill some tiles beyond the global
+# router's capacity, which the detailed router, working on real tracks, can
+# still resolve.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -148,7 +148,7 @@ proc place_level_regions {} {
   foreach port [ports_matching {ack_valid* ack_data*}] {
     set net [[$block findBTerm $port] getNet]
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$primary_tag \
-      -buffer_name lane_input_$index -net_name lane_input_$index
+      -buffer_name lane_input_$index -net_name lane_input_net_$index
     foreach iterm [$net getITerms] {
       [$iterm getInst] setPlacementStatus NONE
     }
