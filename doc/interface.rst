@@ -201,7 +201,7 @@ Any acknowledgment may use any lane, and up to eight arrive per cycle.
 Transaction ids
 ---------------
 
-The slice has ``OUTSTANDING`` transactions (64 as built), split evenly over the
+The slice has ``OUTSTANDING`` transactions (128 as built), split evenly over the
 four banks. The id of a bank's transaction is the bank number times
 ``OUTSTANDING/4`` plus its index inside the bank, so ids of bank 0 come first.
 Ids at and above ``OUTSTANDING`` are never used.

@@ -13,6 +13,8 @@ module banting_tb;
   localparam int SWEEP_LIMIT = 270;
   localparam real RING_PERIOD_NS = 4.0;
   localparam real RING_PHASE_NS = 1.37;
+  localparam int COMPLETION_CYCLES = 6;          // last lane acknowledgment to the grant, uncontended
+  localparam int COMPLETION_GAP = 4;             // cycles between completions that must not contend
 
   // CLOCKS
   real period_ns = 1.0;
@@ -1506,6 +1508,49 @@ module banting_tb;
     snoop_mode = 0;
   endtask
 
+  // Eight completions for one set of a bank. The network holds the owners'
+  // acknowledgments and lets the first few go on a cycle of the given
+  // parity, the rest two cycles later. Each requester writes back the
+  // moment its grant leaves.
+  task automatic completion_burst(input int bank, input int set, input int first_tag, input int first_group,
+                                  input int parity);
+    longint since;
+    longint release_cycle;
+    int waited;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(send(w, make_line(bank, set, first_tag + w), OP_READ_EXCLUSIVE));
+    end
+    settle("completion burst");
+    cores.ack_hold = 1;
+    since = cycle;
+    for (int w = 0; w < WAYS; w++) begin
+      cores.release_on_grant[cores.record_key(8 + w, make_line(bank, set, first_tag + w))] = 1;
+      void'(send(8 + w, make_line(bank, set, first_tag + w), OP_READ_EXCLUSIVE));
+    end
+    waited = 0;
+    while (cores.acks.size() < WAYS && waited < 300) begin
+      tick(1);
+      waited++;
+    end
+    if (cores.acks.size() != WAYS) begin
+      fail($sformatf("completion burst: %0d acknowledgments held, expected %0d", cores.acks.size(), WAYS));
+    end
+    release_cycle = cycle + 4 + (cycle + parity) % 2;
+    foreach (cores.acks[k]) begin
+      cores.acks[k].due = k < first_group ? release_cycle : release_cycle + 2;
+    end
+    cores.ack_hold = 0;
+    settle("completion burst");
+    for (int w = 0; w < WAYS; w++) begin
+      int line;
+      line = make_line(bank, set, first_tag + w);
+      if (response_cycle(8 + w, line) < since || last_op(8 + w, line) != RESP_WRITEBACK_ACK || cores.holds_line(8 + w, line)) begin
+        fail($sformatf("completion burst: core %0d got %0d for %s and did not write it back", 8 + w, last_op(8 + w, line),
+                       line_name(line)));
+      end
+    end
+  endtask
+
   // EXHAUSTION
   task automatic test_exhaustion();
     int lines [IDS_PER_BANK + 1];
@@ -1736,6 +1781,22 @@ module banting_tb;
       end
     end
 
+    // COMPLETION CREDITS WITH TIMED ACKNOWLEDGMENTS
+    // Per bank, one completion ready alone two cycles ahead of seven more,
+    // then all eight together, first from an even cycle and then from an
+    // odd one. The engine may send a bank no more completions than its queue
+    // holds. One lost in an overrun would leave its line pending, and the
+    // writeback would then answer a transaction that the engine has closed,
+    // which STATUS shows as the idle error.
+    for (int b = 0; b < BANKS; b++) begin
+      for (int step = 0; step < 4; step++) begin
+        completion_burst(b, 251, 16'hB0 + 16 * step, step % 2 == 0 ? 1 : WAYS, step / 2);
+      end
+      expect_status("timed completion bursts");
+      $display("completion credits: bank %0d, bursts of 1 and 7 and of 8 completions on even and odd cycles, each written back at once",
+               b);
+    end
+
     // EVERY BANK AT ONCE
     make_pool(2, 10, 100);
     snoop_mode = 1;
@@ -1754,9 +1815,11 @@ module banting_tb;
   // size on random lanes. With excess set, each transaction's last
   // acknowledgment is followed at once by a copy. A count above 64 comes
   // from holders that read the line again, as core obligation 1 allows for,
-  // and each such core answers once for every time it was counted.
+  // and each such core answers once for every time it was counted. Spaced,
+  // each transaction gets all of its acknowledgments in one cycle, apart
+  // from every other, and must complete in the uncontended latency.
   task automatic broadcast_round(input int tag, input int first_count, input int spread, input bit shuffle,
-                                 input bit excess, input bit pressure, input string what);
+                                 input bit excess, input bit pressure, input bit spaced, input string what);
     int lines [BANKS][IDS_PER_BANK];
     int requester [BANKS][IDS_PER_BANK];
     int counts [BANKS][IDS_PER_BANK];
@@ -1844,9 +1907,32 @@ module banting_tb;
     if (shuffle) begin
       cores.acks.shuffle();
     end
+    if (spaced) begin
+      ack_t grouped [$];
+      int rank;
+      rank = 0;
+      for (int i = 0; i < IDS_PER_BANK; i++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          foreach (cores.acks[k]) begin
+            if (cores.acks[k].id == snoop_id[lines[b][i]]) begin
+              ack_t ack;
+              ack = cores.acks[k];
+              ack.due = cycle + 2 + COMPLETION_GAP * rank;
+              grouped.push_back(ack);
+            end
+          end
+          rank++;
+        end
+      end
+      if (grouped.size() != cores.acks.size()) begin
+        fail($sformatf("%s: %0d of %0d acknowledgments belong to the broadcasts", what, grouped.size(), cores.acks.size()));
+      end
+      cores.acks = grouped;
+      board.clear_latencies();
+    end
     $display("%s: %0d acknowledgments for counts %0d to %0d, %0d of them for repeated reads", what, cores.acks.size(), lowest,
              highest, repeats);
-    cores.ack_scatter = 1;
+    cores.ack_scatter = !spaced;
     cores.ack_hold = 0;
     resp_mode = pressure ? 1 : 0;
     snoop_mode = pressure ? 1 : 0;
@@ -1855,6 +1941,16 @@ module banting_tb;
     snoop_mode = 0;
     cores.ack_scatter = 0;
     check_truth(what);
+    if (spaced) begin
+      if (board.completions_timed != OUTSTANDING || board.completion_latency > COMPLETION_CYCLES) begin
+        fail($sformatf("%s: %0d completions timed, the slowest %0d cycles after its last acknowledgment, expected %0d within %0d",
+                       what, board.completions_timed, board.completion_latency, OUTSTANDING, COMPLETION_CYCLES));
+      end
+      else begin
+        $display("case last_acknowledgments_together: %0d transactions, each answered by %0d to %0d acknowledgments in one cycle, completed at most %0d cycles later",
+                 board.completions_timed, lowest, highest, board.completion_latency);
+      end
+    end
   endtask
 
   task automatic test_counters();
@@ -1863,14 +1959,17 @@ module banting_tb;
     logic [6:0] excess_ids [$];
 
     // HIGH COUNTS
-    broadcast_round(16'h60, 32, 33, 0, 0, 0, "counts 32 to 64, grouped");
-    broadcast_round(16'h61, 32, 33, 1, 0, 1, "counts 32 to 64, shuffled, both readies random");
+    broadcast_round(16'h60, 32, 33, 0, 0, 0, 0, "counts 32 to 64, grouped");
+    broadcast_round(16'h61, 32, 33, 1, 0, 1, 0, "counts 32 to 64, shuffled, both readies random");
 
     // COUNTS ABOVE 64
-    broadcast_round(16'h63, 80, 41, 0, 0, 0, "counts 80 to 120, grouped");
+    broadcast_round(16'h63, 80, 41, 0, 0, 0, 0, "counts 80 to 120, grouped");
+
+    // WHOLE COUNT IN ONE CYCLE
+    broadcast_round(16'h64, 4, 4, 0, 0, 0, 1, "counts 4 to 7, each answered in one cycle");
 
     // EXCESS ON EVERY COUNTER
-    broadcast_round(16'h62, 8, 33, 0, 1, 0, "counts 8 to 40 with an excess acknowledgment each");
+    broadcast_round(16'h62, 8, 33, 0, 1, 0, 0, "counts 8 to 40 with an excess acknowledgment each");
     if (!board.excess_error) begin
       fail("excess acknowledgments left no error");
     end

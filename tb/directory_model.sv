@@ -119,6 +119,7 @@ package directory_model;
     bit idle_error;
     int hit_latency;
     int completion_latency;
+    int completions_timed;
     int notice_latency;
     int responses;
     int retries;
@@ -176,6 +177,7 @@ package directory_model;
     function void clear_latencies();
       hit_latency = 0;
       completion_latency = 0;
+      completions_timed = 0;
       notice_latency = 0;
     endfunction
 
@@ -340,6 +342,7 @@ package directory_model;
           int latency;
           latency = int'(entry.response_start - t.last_answer_cycle);
           if (t.last_answer_lane) begin
+            completions_timed++;
             if (latency > completion_latency) begin
               completion_latency = latency;
             end
