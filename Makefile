@@ -102,8 +102,11 @@ $(LEVELS:%=views-%): views-%: place-%
 	env VIEW_CORNER=fast $(call openroad,$*) flow/views.tcl'
 
 # CLOCK TREE
+# A level with blocks balances against their routed trees, whose latency
+# their final clock reports give.
 $(LEVELS:%=cts-%): cts-%: place-%
-	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/cts.tcl $(call common_tcl,$*) $(call views,$*)" \
+	@STAGE_INPUTS="$(BUILD)/$*/4_place.odb flow/cts.tcl $(call common_tcl,$*) $(call views,$*) \
+	  $(foreach block,$($*_BLOCKS),$(BUILD)/$(block)/reports/6_final_clock.txt)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/5_cts.odb" \
 	flow/stage.sh $(BUILD)/$*/5_cts.sha256 $(BUILD)/$*/logs/5_cts.log \

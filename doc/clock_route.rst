@@ -1,11 +1,11 @@
 Banting-DIR clock tree, routing and finishing
 =============================================
 
-The two partitions go on from placement (``4_place.odb``) to a routed and
-filled database, a GDS and a netlist, which sign-off reads, and to timing
-views of the routed block for the top. Each step is one OpenROAD script with
-its checkpoint under ``build/LEVEL``, run again only when the digest of its
-inputs changes, as for the earlier stages.
+Every level goes on from placement (``4_place.odb``) to a routed and filled
+database, a GDS and a netlist, which sign-off reads. The partitions also
+write timing views of the routed block, which the top reads. Each step is
+one OpenROAD script with its checkpoint under ``build/LEVEL``, run again only
+when the digest of its inputs changes, as for the earlier stages.
 
 .. list-table::
    :header-rows: 1
@@ -17,23 +17,27 @@ inputs changes, as for the earlier stages.
    * - ``make cts-LEVEL``
      - ``flow/cts.tcl``
      - ``5_cts.odb``
-     - clock tree, macro clock buffers, SDC read again on the built tree, setup and hold repair, detailed placement
+     - clock tree, macro clock buffers (the top: the blocks' trunk and the balance), SDC read again on the built tree, setup and hold repair, detailed placement
    * - ``make route-LEVEL``
      - ``flow/route.tcl``
      - ``6_route.odb``, ``6_route.spef``
      - M4 tracks on the macro pins, global route, repair on its parasitics, antenna check, detailed route, extraction
+   * - ``make eco-LEVEL``
+     - ``flow/eco.tcl``
+     - ``6_eco.odb``
+     - setup and hold on the extracted parasitics; where either misses, repair, legalization of the new and resized cells only, and routing of their nets again
    * - ``make final-LEVEL``
      - ``flow/final.tcl``
      - ``6_final.odb``, ``.def``, ``.v``, ``.gds``, ``.spef``
-     - fillers, database, DEF, netlist, GDS streamed by KLayout, extraction and reports
+     - fillers, database, DEF, netlist, GDS streamed by KLayout (the top merges its blocks' GDS), extraction and reports
    * - ``make views-final-LEVEL``
      - ``flow/final.tcl`` with ``VIEW_CORNER``
      - ``views_final/LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - abstract and one timing model a corner from the routed block and its SPEF, each corner in its own session
 
-``make place`` and ``make ci-flow`` are unchanged. The top still builds on the
-partitions' placed views in ``views/``; the routed views stand beside them in
-``views_final/`` until the top moves to them.
+The top reads its blocks' routed views in ``views_final/``. CI, which routes
+no block, runs the top's early constraint check against the placed views in
+``views/`` (``-D views=views``).
 
 Clock tree
 ----------
@@ -53,6 +57,23 @@ their reasons:
   when its neighbouring registers are. Hung straight on the nearest leaf net,
   the bank's top macro was 83 ps later than its leaf at FF, behind 74 um of
   wire, because the leaves cluster with the logic near the south edge.
+- At the top, the blocks' clock pins leave the tree builder too and hang on a
+  trunk of their own, from a buffer beside the ``clk`` port at the channel's
+  east end, west along the upper channel to the middle of the bank row, and
+  there through three buffers of equal depth, one between the pins of banks
+  0 and 1, one between banks 2 and 3 and one over the engine's pin. The
+  blocks' routed views carry their trees' insertion delay on the clock pin,
+  so the arrival there is the blocks' registers' arrival. The earlier side,
+  the top's registers or the blocks', then gets buffers at its root until
+  the two means at SS lie within 10 ps.
+- The top's fences cover the north strip and both side regions, and the
+  detailed placer keeps every cell that is not a member out of a fence. The
+  tree builder puts the north station's leaf buffers beside their
+  registers, and legalization then moved them up to 180 um into the
+  channel, behind 175 um of M7 over the banks, which spread the top's
+  registers over 308 to 578 ps at SS. Before each legalization at the top,
+  every new cell now joins the fence that it stands in, which brought the
+  spread to 308 to 444 ps in the same trial.
 - The port budgets count from the registers' mean clock arrival, which exists
   only once the tree is built. The flow SDC is read again after the build
   with ``::clock_tree_built`` set to 1, so every port delay refers to a
@@ -81,10 +102,12 @@ Routing
   some of them. ``flow/route.tcl`` therefore moves the M4 tracks onto the
   macro pins when all of them share one offset. The engine's lane ports on
   M4 then stand 6 nm off the tracks, at a pitch of over 200 nm.
-- The bank's macros abut in their column, and ``rd_out[0]`` is 48 nm above a
-  macro's lower edge, which is closer than M4's spacing to the obstruction of
-  the macro under it. Those three markers stay after routing. The floorplan
-  must leave a gap between the macros (see Open points).
+- The bank's macros stood abutted in their column at first, and ``rd_out[0]``
+  is 48 nm above a macro's lower edge, within M4's wide-metal spacing of the
+  obstruction of the macro under it. Those three markers stayed to the
+  router's last pass. The column now leaves 0.576 um (12 M4 tracks) between
+  macros, which keeps every macro's pins on one track offset, and the router
+  ends with none.
 - After global routing the wire parasitics of the routes replace the
   placement estimates, and slew, setup and hold are repaired once more, with
   the moved cells routed again incrementally.

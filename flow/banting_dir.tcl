@@ -185,13 +185,26 @@ proc build_level_grid {} {
 # clk port at the channel's east end, runs west along the upper part of the
 # channel to the middle of the bank row, and there splits into three
 # buffers of equal depth: one between the pins of banks 0 and 1, one between
-# banks 2 and 3, and one over the engine's pin. The blocks' views carry their
-# own trees' insertion delay on the clock pin, so the arrival there is the
-# blocks' registers' arrival. The side that comes out earlier, the top's
-# registers or the blocks' registers, is then delayed by buffers at its root
-# until the two means at SS lie within 10 ps.
+# banks 2 and 3, and one over the engine's pin. A block's registers are
+# clocked at the arrival on its pin plus its own tree's insertion delay, which
+# the block's final clock report gives. The side that comes out earlier, the
+# top's registers or the blocks' registers, is then delayed by buffers at its
+# root until the two means at SS lie within 10 ps.
 set trunk_step 50.0
 set balance_limit 24
+
+proc block_clock_latency {block corner} {
+  set file build/$block/reports/6_final_clock.txt
+  if {![file exists $file]} {
+    error "cts: $file is missing, the top needs the routed block"
+  }
+  foreach line [split [exec cat $file] \n] {
+    if {[regexp "^clk $corner registers \\d+ latency_ps min \\S+ mean (\\S+)" $line -> mean]} {
+      return [expr {$mean * 1e-12}]
+    }
+  }
+  error "cts: $file has no mean latency of clk at $corner"
+}
 
 proc clock_buffer {name master x y from} {
   set block [ord::get_db_block]
@@ -216,7 +229,7 @@ proc clock_means {pins} {
     set inst [$iterm getInst]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
     set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk slow]
-    set sum [expr {$sum + $arrival}]
+    set sum [expr {$sum + $arrival + [block_clock_latency [[$inst getMaster] getName] slow]}]
   }
   return [list $top [expr {$sum / [llength $pins]}]]
 }
@@ -282,12 +295,20 @@ proc place_level_block_clocks {pins} {
   set net [clock_buffer clkbuf_block_engine $branch [lindex $engine_pin 0] [expr {$engine_top + 2.7}] $trunk_end]
   [lindex $engine_pin 1] connect $net
 
-  # BALANCE
-  # Buffers go in at the root of whichever side is early: between the port
-  # and the register tree's root, or at the trunk's start.
+  # The tree builder puts the upper levels of the tree over the banks, and
+  # legalization moves them into the channel, so the leaves are balanced on
+  # the legal placement.
+  global max_displacement
+  detailed_placement -max_displacement $max_displacement
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
+  balance_leaves
+  detailed_placement -max_displacement $max_displacement
+
+  # BALANCE
+  # Buffers go in at the root of whichever side is early: between the port
+  # and the register tree's root, or at the trunk's start.
   set added 0
   while 1 {
     lassign [clock_means $pins] top blocks
@@ -322,6 +343,115 @@ proc place_level_block_clocks {pins} {
     incr added
   }
   puts "cts: $added balance buffers"
+}
+
+# LEAVES
+# The north station's registers sit beyond 175 um of M7 over the banks,
+# where no buffer can stand, and the tree's upper levels, which the builder
+# put over the banks, end up in the channel once legalized. That left the
+# north station 100 to 200 ps behind the station in the channel. Each group
+# of registers on one driver that is early against the latest group at SS
+# gets delay buffers, one for each step of about 20 ps that it lacks: in
+# front of its driver when the driver clocks only registers, else between
+# the driver and those registers alone, so the other clock cells that it
+# drives keep their arrival.
+set leaf_window 20.0
+set leaf_step 20.0
+set leaf_step_limit 12
+
+# Register clock pins on each driver, with their mean SS arrival in ps.
+proc leaf_groups {} {
+  lassign [::clock_arrival::measure clk] name registers means
+  set groups {}
+  set sinks {}
+  dict for {pin corners} $registers {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set sinks $iterm 1
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict lappend groups [[$other getInst] getName] [list $iterm [dict get $corners slow]]
+      }
+    }
+  }
+  set result {}
+  set block [ord::get_db_block]
+  dict for {driver entries} $groups {
+    set inst [$block findInst $driver]
+    set leaf 1
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {$load ne $iterm && ![dict exists $sinks $load]} {
+          set leaf 0
+        }
+      }
+    }
+    set sum 0.0
+    set pins {}
+    foreach entry $entries {
+      lassign $entry iterm time
+      set sum [expr {$sum + $time}]
+      lappend pins $iterm
+    }
+    dict set result $driver [list $leaf [expr {$sum / [llength $entries] * 1e12}] $pins]
+  }
+  return $result
+}
+
+proc balance_leaves {} {
+  global leaf_window leaf_step leaf_step_limit primary_tag
+  set block [ord::get_db_block]
+  set delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+  set inserted 0
+  set target ""
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    set groups [leaf_groups]
+    if {$target eq ""} {
+      set target 0.0
+      dict for {driver entry} $groups {
+        set target [expr {max($target, [lindex $entry 1])}]
+      }
+    }
+    set round_inserted 0
+    dict for {driver entry} $groups {
+      lassign $entry leaf mean pins
+      set steps [expr {min($leaf_step_limit, int(($target - $leaf_window - $mean) / $leaf_step + 0.5))}]
+      if {$steps <= 0} {
+        continue
+      }
+      set inst [$block findInst $driver]
+      lassign [$inst getLocation] x y
+      set x [expr {$x / 1000.0 - 1.0}]
+      set y [expr {$y / 1000.0}]
+      if {$leaf} {
+        set loads {}
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set loads [list $iterm]
+          }
+        }
+      } else {
+        set loads $pins
+      }
+      if {$loads eq {}} {
+        continue
+      }
+      for {set step 0} {$step < $steps} {incr step} {
+        set net [clock_buffer clkbuf_leaf_delay_$inserted $delay $x $y [[lindex $loads 0] getNet]]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr inserted
+        incr round_inserted
+      }
+    }
+    puts [format "cts: leaf balance round %d, latest group %.1f ps at SS, %d delay buffers" \
+      $round $target $round_inserted]
+  }
 }
 
 # FENCES AND NEW CELLS
@@ -366,4 +496,16 @@ rename detailed_placement stock_detailed_placement
 proc detailed_placement {args} {
   join_fences
   stock_detailed_placement {*}$args
+}
+
+# CLOCK WIRE ESTIMATE
+# Reading the constraints sources the platform's wire figures, whose clock
+# estimate (51 ohm/um) is four times M7's. The north station's clock runs
+# 175 um on M7 over the banks, so with that estimate repair after the tree
+# saw 160 ps of false hold misses there and ran out of buffers. The clock
+# estimate stays M5's, as the tree was built with.
+rename read_constraints read_level_constraints
+proc read_constraints {} {
+  read_level_constraints
+  set_wire_rc -clock -layer M5
 }

@@ -9,6 +9,17 @@ set reports $level_dir/reports
 set block [ord::get_db_block]
 
 # TIMING ON THE ROUTED DATABASE
+# The database keeps no global routes, and the resizer's cell swaps report
+# every touched net to the global router, which crashed without them. So the
+# nets are routed globally first. Repair then models new and changed nets on
+# placement estimates, since on global routes it stopped on a net that the
+# congested route left partly open (RSZ-0074). Every routed net reads its
+# extracted parasitics.
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
+global_route -allow_congestion
+estimate_parasitics -placement
 foreach corner $::corners {
   read_spef -corner $corner $level_dir/6_route.spef
 }
@@ -50,9 +61,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
 set changed {}
@@ -95,10 +105,13 @@ dict for {name net} $nets {
   }
 }
 puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets routed again"
-# The routed wires around the touched nets fill some tiles beyond the global
-# router's capacity, which the detailed router, working on real tracks, can
-# still resolve.
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+
+# GLOBAL ROUTE
+# Guides for every net again, with the route stage's settings. The detailed router
+# keeps the wires that stand and routes the nets that have none. The routed
+# wires fill some tiles beyond the global router's capacity, which the
+# detailed router, working on real tracks, can still resolve.
+global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
