@@ -173,8 +173,12 @@ proc build_level_grid {} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
+  # The blocks' pins face the channel on M5, and an abstract leaves them
+  # reachable only from outside the block. A core M5 strap that ran up to a
+  # pin left it no access point (DRT-0073 on three banks' clk), so the core
+  # grid stops 2.16 um short of the blocks' south and north edges.
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {dir_bank inv_engine} \
-    -orient {R0} -halo {0.5 0.5 0.5 0.5}
+    -orient {R0} -halo {0.5 2.16 0.5 2.16}
   add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid blocks -layers {M7 M8}

@@ -1,6 +1,9 @@
 Clock tree and routing of the partitions
 ========================================
 
+Run R1
+------
+
 Run R1 takes both partitions on from the placement of run P2 with
 ``make final-dir_bank views-final-dir_bank THREADS=8`` and
 ``make route-inv_engine THREADS=8``. The placed databases are the same bytes
@@ -10,7 +13,7 @@ port budgets counted from the registers' mean clock arrival. The SRAM views
 are typical only, so slack through an SRAM is an estimate.
 
 Macro clock pins
-----------------
+~~~~~~~~~~~~~~~~
 
 The tree builder put the bank's four SRAM clock pins, together with the 44
 clock gates, on a tree of their own (``Clock net "clk" for macros has 48
@@ -36,7 +39,7 @@ on the scan paths from QN to the next flop's SI, which have no logic and 20
 to 30 ps of clock spread to cover at FF.
 
 Macro pins off the M4 tracks
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's first detailed route left 7,682 markers after its first pass and
 886 after the second, with 1,906 of M4's rectangle rule and 770 shorts on M4
@@ -69,7 +72,7 @@ The route stage now moves the tracks in the engine too, and the lane ports,
 at over 200 nm pitch, stand 6 nm off them.
 
 Markers between stacked macros
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank's detailed route ended with three markers, which stayed from the
 fourth pass to the last:
@@ -85,8 +88,8 @@ column abut, so the pin's shape is 48 nm from the M4 obstruction of the macro
 under it, below M4's spacing. Every macro but the lowest has it. No wire can
 cure it. The macros need a gap, which the floorplan must leave.
 
-Results
--------
+Results of R1
+~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +171,102 @@ The worst setup path after routing runs from an SRAM output (``rd_out[59]``
 of macro 0) through the tag compare to ``u_lookup/b3_write_macro[2]`` in 12
 levels. The bank has 12,614 cells (9,654 after placement) and 55.8%
 utilization without the fillers, and 3.2% of its cells are SLVT.
+
+The stage scripts of R1 were edited after the bank's route, so its bank
+figures came from an earlier form of ``flow/cts.tcl`` and ``flow/route.tcl``.
+
+Run R2: the bank with a gap between its macros
+----------------------------------------------
+
+The bank's column now leaves 0.576 um (12 M4 tracks) between macros, so
+every macro's pins keep one offset to the tracks and ``rd_out[0]`` stands
+clear of the macro below. The bank was rebuilt from synthesis at commit
+1e3406b with ``make views-final-dir_bank`` (eight threads).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dir_bank``
+     - R1
+     - R2
+   * - router markers
+     - 3
+     - 0
+   * - setup at SS after routing, extracted (ps)
+     - +1.7
+     - +8.9
+   * - hold at FF after routing, extracted (ps)
+     - +11.0
+     - +10.1
+   * - latency, spread at SS (ps)
+     - 212.8, 23.0
+     - 216.0, 23.8
+   * - cells, utilization after route, SLVT
+     - 12,614, 55.8%, 3.2%
+     - 12,667, 55.9%, 2.9%
+   * - detailed route (s)
+     - 1,911 (8 threads)
+     - 1,279 (8 threads)
+
+``signoff run signoff/dir_bank.toml`` on R2 says SIGNOFF PASS (28 checks
+passed, IR drop 0.25%, power 22.6 mW at TT, 0 DRC markers beyond a stock
+block's). The ECO stage added later finds setup and hold met and passes the
+database on unchanged.
+
+Runs E1 to E3: the engine
+-------------------------
+
+E1 fenced the lane registers at the engine's west edge, beside their pins,
+because in R1 the 75 um from the pins to the middle fence had cost the lane
+inputs 21 ps. Their paths on to the far counters then missed at global route:
+
+.. code-block:: text
+
+   stage 6_2_global_repair corner slow
+   wns_ps -167.8
+   -167.8    13     ack_valid_q[32]$_SDFF_PN0_/QN   u_counters/g_bank[2].g_id[8].u_counter/count[4]$_DFFE_PP_/D
+
+E1 was stopped in detailed routing. E2 put the lane registers back in the
+middle and gave every lane input a buffer of its own, which the placer puts
+between the pin and the fence. It also bounded the scan enable at 3 ns in the
+engine's flow SDC, as at the top, since 22 ps of the misses after the tree
+were scan enable paths into clock gates. After the tree the lanes had +10.5 ps.
+E2 named each buffer like its net, which made the netlist illegal Verilog and
+left 387 drivers without parasitics in the SPEF, so its figures after the
+tree are optimistic. The scan shift check and the flat timing script both
+stopped on it.
+
+E3 (commit b370fe7, eight threads) names them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``inv_engine``, E3
+     - Setup WNS, TNS at SS (ps)
+     - Hold WNS at FF (ps)
+   * - after the clock tree stage
+     - -13.2, -28.2
+     - 0 (+13.3)
+   * - global route, after repair
+     - -34.0, -164.2
+     - --
+   * - detailed route, extracted
+     - -10.1, -54.1
+     - 0 (+7.9)
+   * - after the ECO round, extracted
+     - -11.2, -12.5
+     - 0 (+12.4)
+
+The ECO round on the routed database needed three attempts. Inside an
+incremental global route, repair stopped on a net whose route the database
+does not keep (``RSZ-0074``); with no global route at all, the resizer's
+cell swaps crashed the global router's callback
+(``grt::GlobalRouter::addDirtyNet``). The round now routes every net
+globally first, repairs on the extracted parasitics with placement estimates
+for new nets, and routes globally again for the detailed router, which keeps
+the standing wires. It changed 100 cells, routed 207 nets again and left no
+marker. What stays is one lane input, ``ack_data[100]`` to
+``ack_id_q[102]`` at -11.2 ps: the ECO leaves cells on port nets alone,
+because an earlier round that resized a lane input buffer could not reach
+its port again (``DRT-0206``). The engine has 26,497 cells, 62.2%
+utilization after routing and 4.1% SLVT.
