@@ -18,7 +18,12 @@ set core_margin_y 1.08
 set macro_row_halo 1.08
 set aspect 1.2
 
-set bank_row_width [expr {4 * $bank_width + 3 * $bank_gap}]
+# Each bank's origin must stay on the 1.728 um grid below too, so the pitch of the bank
+# row is rounded up to it. With a pitch of bank width plus gap (51.03 um),
+# banks 1 to 3 stood off the M5 tracks and their clk pins had no access
+# point (DRT-0073).
+set bank_pitch [expr {ceil(($bank_width + $bank_gap) / 1.728) * 1.728}]
+set bank_row_width [expr {3 * $bank_pitch + $bank_width}]
 set core_height [expr {$engine_height + $channel + $bank_height + $north_strip + 2.16}]
 set die_height_estimate [expr {$core_height + 2 * $core_margin_y}]
 set side_width [expr {($aspect * $die_height_estimate - 2 * $core_margin_x - $bank_row_width) / 2}]
@@ -51,7 +56,7 @@ proc bank_row_span {} {
 # The four banks share R0, which puts every bank pin on the channel. The
 # engine sits centred under them with its pins facing up.
 proc place_level_macros {} {
-  global bank_width bank_height bank_gap engine_width engine_height channel grid_x grid_y
+  global bank_width bank_height bank_pitch engine_width engine_height channel grid_x grid_y
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   lassign [bank_row_span] west east
@@ -63,7 +68,7 @@ proc place_level_macros {} {
     set master [[$inst getMaster] getName]
     if {$master eq "dir_bank"} {
       regexp {u_bank(\d+)} [$inst getName] -> index
-      set x [expr {$west + $index * ($bank_width + $bank_gap)}]
+      set x [expr {$west + $index * $bank_pitch}]
       place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation R0 -exact
       incr banks
     } elseif {$master eq "inv_engine"} {

@@ -3,7 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 levels="dir_bank inv_engine banting_dir"
-checks=lock,design,bench,mutants
+checks=lock,design,bench,mutants,coverage
 threads=${THREADS:-2}
 failed=()
 

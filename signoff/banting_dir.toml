@@ -1,4 +1,4 @@
-include = "signoff/banting_dir.limits.toml"
+include = ["signoff/banting_dir.limits.toml", "signoff/banting_dir.bumps.toml"]
 design = "designs/banting_dir.json"
 
 # The blocks' routed views; CI's early run names the placed ones with
