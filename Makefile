@@ -176,10 +176,14 @@ model:
 	$(MAKE) -C model BUILD=$(abspath $(BUILD))/model
 
 # The layout pictures in doc/images are made here from the placed databases,
-# with the palette reduced to keep them small.
+# and from the routed ones where a level is routed, with the palette reduced
+# to keep them small.
 .PHONY: images
 images: $(LEVELS:%=place-%)
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
 	  convert $(BUILD)/$$level/4_place.png -colors 64 -strip doc/images/$${level}_place.png; \
+	  if [ -f $(BUILD)/$$level/6_final.png ]; then \
+	    convert $(BUILD)/$$level/6_final.png -colors 64 -strip doc/images/$${level}_route.png; \
+	  fi; \
 	done

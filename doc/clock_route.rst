@@ -134,127 +134,85 @@ Finishing
   or ``fakeregfile_64x64``, so the merge runs with ``GDS_ALLOW_EMPTY`` set to
   ``fake.*`` and both stay empty cells, which sign-off treats as black boxes.
 
+ECO
+---
+
+- The ECO stage reads the routed database with its extracted parasitics and
+  passes it on unchanged when setup and hold are met.
+- Otherwise every net is routed globally first, since the database keeps no
+  global routes and the resizer's cell swaps report each touched net to the
+  global router. Repair models new nets on placement estimates and every
+  routed net on its extraction.
+- Cells that repair leaves alone are locked, so only new and resized cells
+  move. The wires of every net on a new, resized or moved cell are removed,
+  the nets are routed globally again, and the detailed router keeps the
+  standing wires and routes the rest.
+- Cells on port nets are left alone. In the engine a resized lane input
+  buffer could not be reached again from its port, which stands off the M4
+  tracks that the route stage moves onto the macro pins (``DRT-0206``). The
+  do-not-touch marks are cleared before fill, since ``global_connect`` skips
+  such cells.
+
 Results
 -------
 
-Figures from ``build/LEVEL/reports``. Setup is at SS, hold at FF, both with
-the SDC's uncertainty. The latency is the mean clock arrival at the
-registers, and the spread is the largest difference between any two of them.
+Figures from ``build/LEVEL/reports`` and the sign-off runs named in
+``runs/runs.rst``. Setup is at SS, hold at FF, both with the SDC's
+uncertainty. The latency is the mean clock arrival at the registers, and the
+spread is the largest difference between any two of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``dir_bank``
-     - ``inv_engine``
-   * - setup WNS, TNS after the tree stage (ps)
-     - 0, 0 (+12.3)
-     - -9.1, -58.0
-   * - hold WNS, TNS at FF after the tree stage (ps)
-     - 0, 0 (+12.9)
-     - -11.4, -98.7
-   * - latency, spread at SS after the tree stage (ps)
-     - 229.2, 31.4
-     - 286.7, 34.9
-   * - latency, spread at FF after the tree stage (ps)
-     - 133.1, 31.1
-     - 169.1, 30.1
+     - ``dir_bank`` (R2)
+     - ``inv_engine`` (E3)
+   * - setup WNS after the tree stage (ps)
+     - 0 (+12.4)
+     - -13.2
    * - global route overflow
      - 0
      - 0
-   * - setup WNS, TNS after global route and repair (ps)
-     - 0, 0 (+9.7)
-     - -19.4, -3,315.4
-   * - setup WNS, TNS after detailed route, extracted (ps)
-     - 0, 0 (+1.7)
-     - -36.1, -1,375.4
-   * - hold WNS, TNS at FF after detailed route, extracted (ps)
-     - 0, 0 (+11.0)
-     - 0, 0 (+10.5)
+   * - setup after detailed route, extracted (ps)
+     - +8.9
+     - -10.1
+   * - setup after the ECO round, sign-off (ps)
+     - +8.9 (no change)
+     - -9.2
+   * - hold at FF, sign-off (ps)
+     - +10.1
+     - +12.2
    * - latency, spread at SS after routing (ps)
-     - 212.8, 23.0
-     - 282.8, 38.6
+     - 216.0, 23.8
+     - 261.4, 48.4
    * - latency, spread at FF after routing (ps)
-     - 120.5, 19.6
-     - 161.4, 23.6
+     - 122.2, 19.1
+     - 149.4, 28.4
    * - router markers
-     - 3 (M4 spacing between stacked macros)
+     - 0
      - 0
    * - cells, utilization, SLVT after routing
-     - 12,614, 55.8%, 3.2%
-     - 26,247, 61.9%, 4.7%
-   * - time of the tree, route and final stages (s)
-     - 38, 1,911, 27
-     - 103, 1,429, 48
+     - 12,667, 55.9%, 2.9%
+     - 26,497, 62.2%, 4.1%
+   * - detailed route, ECO (s, eight threads)
+     - 1,279, --
+     - 1,602, 1,023
+   * - sign-off
+     - SIGNOFF PASS
+     - open: structure, slack, electrical, exceptions, record
 
-The bank's worst setup path after routing runs from an SRAM output through
-the tag compare to ``u_lookup/b3_write_macro`` in 12 levels. The engine
-misses in two places:
-
-- The lane inputs (-36.1 ps, ``ack_data[48]`` to ``ack_valid_q[24]``). The
-  lane registers are clocked 50 ps ahead of the mean arrival, from which the
-  700 ps budget counts, and the pin drives 22 fF of wire to the middle fence
-  (176 ps of slew) into a hold buffer that repair put in series on the pin.
-- A counter's ``ready`` through the completion select to another bank's
-  counter or select (-25 ps, 13 levels), across the width of the block.
-
-Sign-off of the bank
---------------------
-
-The whole sign-off run on the bank's final database and GDS says SIGNOFF
-FAIL. Every check that the pending list still holds open for want of a
-routed database now passes its own items, so those rows of the list are
-stale for the bank. Three checks stay open on their own findings:
-
-- routing: the three M4 spacing markers between the stacked macros
-- structure: ``resp_payload[2]`` is a constant output and ``cmp_payload[22]``
-  an unread input, which the configuration does not list as allowed
-- record: no row yet for the bank in the record of sign-off runs
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Sign-off
-     - Limit
-   * - setup slack, func at SS (ns)
-     - 0.0017
-     - 0
-   * - hold slack, func at FF (ns)
-     - 0.0110
-     - 0
-   * - clock skew, latency (ns)
-     - 0.023, 0.213
-     - --
-   * - port skew (ns)
-     - 0.011
-     - 0.030 or 5% of the period
-   * - clock slew (ps)
-     - 46.3
-     - 60
-   * - static IR drop
-     - 0.25%
-     - 1.0%
-   * - power at TT (mW)
-     - 22.6
-     - --
-   * - DRC markers beyond a stock block's
-     - 0
-     - 0
-   * - router markers
-     - 3
-     - 0
-
+The engine's last miss is one lane input, ``ack_data[100]`` to
+``ack_id_q[102]``. The top is placed and has its clock tree, and its global
+route still overflows (``runs/top_route.rst``).
 
 Open points
 -----------
 
-- The bank's macros need a gap in their column, and an origin that puts their
-  pins on the M4 tracks without moving them. Macro m at
-  1.08 + 0.024 + 42.288m um gives a 0.288 um gap, which clears M4's spacing,
-  and a 42.288 um pitch, which is a multiple of the 48 nm M4 pitch, so the
-  stage's track move would no longer be needed. The column then grows by
-  0.888 um, and the core height with it.
-- The engine's record file needs a y origin on a multiple of 48 nm, such as
-  4.32 or 6.48 um, which are also on the 0.27 um row grid.
-- The routed views in ``views_final/`` are not yet read by the top.
+- The fill stations must be placed bit by bit above their pins, so that
+  every fill bit runs straight up M7 over the engine and the banks.
+- The ring chain's scan ports must be timed against ``ring_clk``.
+- The engine's scan outputs need a port buffer, and its constant outputs and
+  unread inputs a written reason each.
+- The clock wire estimate after the constraints are read is kept at M5's only
+  at the top; the partitions' repair after the tree still sees the
+  platform's figure.

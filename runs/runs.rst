@@ -2,8 +2,9 @@ Runs
 ====
 
 Every run that decided something, newest last. Timing is at SS with 5% OCV
-and 30 ps setup uncertainty on ideal clocks, so hold is not judged before the
-clock tree. The SRAM views are typical only (10% derate), so slack through an
+and 30 ps setup uncertainty. Up to placement the clocks are ideal, so hold is
+not judged there. From the clock tree on, clocks are propagated and hold is
+at FF, and after detailed routing the parasitics are extracted. The SRAM views are typical only (10% derate), so slack through an
 SRAM is an estimate. Digests are the first 12 characters of the stage's
 ``.sha256`` file under ``build/LEVEL``.
 
@@ -109,3 +110,69 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - not run
      - --
      - passed in 14 min 4 s; mutants pass at every level
+   * - R1
+     - uncommitted stage scripts on 71cd5a0
+     - ``dir_bank``
+     - final, GDS, sign-off (FAIL: 3 router markers, stale pending rows)
+     - +1.7 ps
+     - 0
+     - +11.0 ps at FF
+     - 0
+     - 3 router markers
+     - 1,664 std, 55.8%
+     - `partitions <route_partitions.rst>`_
+   * - R2
+     - 1e3406b, final at 6d0428f
+     - ``dir_bank``
+     - final, GDS, views; SIGNOFF PASS
+     - +8.9 ps
+     - 0
+     - +10.1 ps at FF
+     - 0
+     - 0
+     - 1,664.6 std, 55.9%
+     - `partitions <route_partitions.rst>`_
+   * - E1
+     - 1e3406b (lane fence at the west edge)
+     - ``inv_engine``
+     - global route, stopped
+     - -167.8 ps
+     - -91,732
+     - -7.1 ps at FF
+     - 0
+     - not run
+     - --
+     - `partitions <route_partitions.rst>`_
+   * - E2
+     - 1e3406b (lane buffers named like their nets)
+     - ``inv_engine``
+     - detailed route; ECO stopped (DRT-0206)
+     - -14.9 ps
+     - -108.6
+     - -6.8 ps at FF
+     - 0
+     - 0
+     - --
+     - `partitions <route_partitions.rst>`_
+   * - E3
+     - b370fe7, ECO at 22c475f, final at 6d0428f
+     - ``inv_engine``
+     - ECO, final, GDS, views; SIGNOFF OPEN
+     - -9.2 ps (sign-off)
+     - -9.2
+     - +12.2 ps at FF
+     - 0
+     - 0
+     - 3,512.5 std, 62.2%
+     - `partitions <route_partitions.rst>`_
+   * - T1
+     - 6d0428f
+     - ``banting_dir``
+     - clock tree; global route failed (GRT-0116)
+     - -47.3 ps after the tree
+     - -47.3
+     - +13.6 ps at FF
+     - 3,382 (M6 2,194)
+     - not run
+     - 1,945.5 std after the tree
+     - `top <top_route.rst>`_

@@ -1,0 +1,99 @@
+Clock tree and global route of the top
+======================================
+
+Run T1 takes the top at commit 6d0428f from synthesis through its clock tree
+and into global routing with ``make final-banting_dir`` (eight threads), on
+the routed views of the bank (R2) and the engine (E3). Four trials before it,
+in a scratch copy on earlier engine views, decided the clock tree's structure
+and found the first route faults. None of the trials is a result.
+
+Clock tree
+----------
+
+The tree builder first left the top's registers spread over 308 to 578 ps at
+SS. Its upper levels stood over the banks, and legalization moved them up to
+180 um into the channel, because every other free row lies inside a fence:
+
+.. code-block:: text
+
+   moved clkbuf_4_13_0_clk_regs   BUFx12_ASAP7_75t_L   169.3 from 139.2 218.5 to 139.2 49.1
+   moved u_fill_s2/wire1917       BUFx12f_ASAP7_75t_R  181.7 from 241.2 229.5 to 241.2 47.8
+
+Three changes followed, all in ``flow/banting_dir.tcl``:
+
+- Before every legalization, each new cell joins the fence that it stands
+  in.
+- The leaves are balanced on the legal placement: every group of registers
+  on one driver that is early against the latest group gets delay buffers of
+  about 20 ps each, in front of its driver or between the driver and those
+  registers alone (592 buffers in T1).
+- The clock wire estimate stays M5's after the constraints are read. The
+  platform's figure, 51 ohm/um against M7's 12.5, showed 160 ps of false hold
+  misses at the north station behind its 175 um of M7, and hold repair ran
+  out of buffers (``RSZ-0060``).
+
+The blocks' trunk then needs the blocks' own insertion delay added to the
+arrival on their pins. A trial that left it out clocked the engine's
+registers 115 ps after the top's at FF, and the top saw -118 ps of hold on
+the lanes into the engine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``banting_dir``, SS
+     - Top registers (ps)
+     - Spread (ps)
+     - Blocks' registers, mean (ps)
+   * - first trial, stock tree
+     - 308 to 578
+     - 270
+     - not balanced
+   * - cells joined to fences
+     - 308 to 444
+     - 136
+     - not balanced
+   * - T1, leaves and blocks balanced
+     - 448 to 494
+     - 45.5
+     - 468 against the top's 471
+
+After the tree stage, with repair, T1 has hold +13.6 ps at FF (4,239 hold
+buffers, most of them on shift paths) and setup -47.3 ps at SS on
+``scan_in[14]`` into the ring chain's first flop. The SDC times that port
+against ``clk``, although the chain is on ``ring_clk``.
+
+Route access
+------------
+
+A trial route stopped in pin access:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_bank3/clk (dir_bank).
+
+Banks 1 to 3 stood at a pitch of 51.03 um, off the 1.728 um grid that keeps
+block pins on the top's M5 tracks. The bank pitch is now rounded up to that
+grid (51.84 um). The top's core grid also stops 2.16 um short of the blocks'
+pin edges, a change made first for the same error and kept.
+
+Global route
+------------
+
+T1's global route ended after 50 extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              428069         51059           11.93%             2 /  0 / 335
+   M6              442589         33922            7.66%            11 /  0 / 2194
+   Total          3210072        346943           10.81%            18 /  3 / 3382
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The congestion report names ``fill_in`` nets in the strip south of the
+engine and beside it (y below 40 um), in tiles of no horizontal capacity. The
+``fill_in`` pins stand on M7 at the south edge in bit order, and over the
+engine only M7, which is vertical, is free. Station 1's flops are placed by
+the placer anywhere in the channel's fence, so most bits need a sideways jog,
+which finds room only in the 2 um under the engine or in the side regions.
+The fix is to place each station's flops by script above their own bits, in
+bit order, so every bit runs straight up M7; it is not made yet.
