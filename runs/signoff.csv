@@ -18,3 +18,23 @@ dir_bank,setup_slack_ns,0.008935
 dir_bank,synth_cells,8134
 dir_bank,timed_endpoints,9306
 dir_bank,wire_length_um,88245.9
+inv_engine,bench_ack_rate,8
+inv_engine,bench_completion_latency,6
+inv_engine,bench_cycles,7799
+inv_engine,bench_fill_latency,2
+inv_engine,bench_hit_latency,9
+inv_engine,bench_notice_latency,13
+inv_engine,bench_request_rate,1
+inv_engine,cell_area_um2,3492.6
+inv_engine,core_area_um2,6027.23
+inv_engine,die_area_um2,6469.88
+inv_engine,excepted_endpoints,0
+inv_engine,exceptions,3
+inv_engine,hold_slack_ns,0.012228
+inv_engine,max_delays_ns,3
+inv_engine,period_ns,1
+inv_engine,power_mw,13.2957
+inv_engine,setup_slack_ns,-0.009249
+inv_engine,synth_cells,20642
+inv_engine,timed_endpoints,14172
+inv_engine,wire_length_um,166380
