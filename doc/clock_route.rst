@@ -202,15 +202,17 @@ spread is the largest difference between any two of them.
      - open: structure, slack, electrical, exceptions, record
 
 The engine's last miss is one lane input, ``ack_data[100]`` to
-``ack_id_q[102]``. The top is placed and has its clock tree, and its global
-route still overflows (``runs/top_route.rst``).
+``ack_id_q[102]``. The top is placed and has its clock tree, which meets
+setup and hold on estimates, and its global route still overflows
+(``runs/top_route.rst``).
 
 Open points
 -----------
 
-- The fill stations must be placed bit by bit above their pins, so that
-  every fill bit runs straight up M7 over the engine and the banks.
-- The ring chain's scan ports must be timed against ``ring_clk``.
+- The top's global route overflows about 3,300 times, two thirds on M6, in
+  tiles over and under the engine that the ``fill_in`` nets name. Placing
+  the fill stations bit by bit over their pins and moving each pin onto its
+  flop's track did not change it, so the cause is still to be found.
 - The engine's scan outputs need a port buffer, and its constant outputs and
   unread inputs a written reason each.
 - The clock wire estimate after the constraints are read is kept at M5's only

@@ -154,8 +154,118 @@ proc place_level_regions {} {
   lassign [bank_row_span] west east
   fence west [list $x0 $y0 [expr {$west - $bank_gap}] $y1] {^(u_ingress|u_egress|u_fence)/}
   fence east [list [expr {$east + $bank_gap}] $y0 $x1 $y1] {^(u_control|u_ring|u_reset)/}
-  fence channel [list $west [expr {$engine_top + 1.08}] $east [expr {$engine_top + 5.4}]] {^u_fill_s1/}
-  fence north [list $west [expr {$bank_top + 1.08}] $east $y1] {^u_fill_s2/}
+  set station_west [expr {$west - $bank_gap}]
+  set station_east [expr {$east + $bank_gap}]
+  fence channel [list $station_west [expr {$engine_top + 1.08}] $station_east [expr {$engine_top + 5.4}]] {^u_fill_s1/}
+  fence north [list $station_west [expr {$bank_top + 1.08}] $station_east $y1] {^u_fill_s2/}
+
+  set outputs [place_station u_fill_s1 fill_in [expr {$engine_top + 1.08}] $station_west $station_east]
+  place_station u_fill_s2 fill_out [expr {$bank_top + 1.08}] $station_west $station_east $outputs
+}
+
+# FILL STATIONS
+# Over the engine and the banks only M7, which is vertical, is free to the
+# top, so each fill bit must run straight up from its pin. Left to the
+# placer, station 1's flops stood anywhere in the channel and the fill_in
+# nets jogged sideways south of the engine, where global routing overflowed
+# 3,382 times. Each station's flop for bit i now stands above or below the
+# pin of bit i, even bits in the first row of the station's fence and odd
+# bits two rows up, and is held there. Global routing still overflowed
+# 3,272 times where a flop's pin and its port fell in different routing
+# tiles, so each fill_in pin then moves onto the track over its flop's D
+# pin, and station 2's flops stand with their D pins over station 1's
+# outputs. The procedure returns the x of each flop's output pin in dbu.
+proc place_station {station port bottom west east {anchors {}}} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set rows {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    if {$y >= round($bottom * $dbu)} {
+      lappend rows [list $y $row]
+    }
+  }
+  set levels [lsort -integer -unique [lmap entry $rows {lindex $entry 0}]]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^$station/data_out\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]} {
+      lappend flops [list $bit $inst]
+    }
+  }
+  if {[llength $flops] != 272} {
+    error "floorplan: [llength $flops] flops of $station found, 272 expected"
+  }
+
+  # Bits in order, each row packed from the west, so a flop that the
+  # fence's edge pushes aside moves its neighbours only as far as needed.
+  set row_end {}
+  foreach entry [lsort -integer -index 0 $flops] {
+    lassign $entry bit inst
+    set width [[$inst getMaster] getWidth]
+    set data [[[$inst getMaster] findMTerm D] getBBox]
+    set data_offset [expr {([$data xMin] + [$data xMax]) / 2}]
+    if {[dict exists $anchors $bit]} {
+      set center [expr {[dict get $anchors $bit] - $data_offset + $width / 2}]
+    } else {
+      set box [[$block findBTerm "$port\[$bit\]"] getBBox]
+      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set level [lindex $levels [expr {2 * ($bit % 2)}]]
+    set found 0
+    foreach candidate $rows {
+      lassign $candidate y row
+      if {$y != $level} {
+        continue
+      }
+      set row_box [$row getBBox]
+      set site [[$row getSite] getWidth]
+      set low [expr {max([$row_box xMin], round($west * $dbu))}]
+      if {[dict exists $row_end $level]} {
+        set low [expr {max($low, [dict get $row_end $level])}]
+      }
+      set high [expr {min([$row_box xMax], round($east * $dbu)) - $width}]
+      set wanted [expr {max($center - $width / 2, $low)}]
+      set x [expr {[$row_box xMin] + int(ceil(($wanted - [$row_box xMin]) / double($site))) * $site}]
+      if {$x <= $high} {
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        dict set row_end $level [expr {$x + $width}]
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      error "floorplan: no room for $station bit $bit at [expr {$center / double($dbu)}] um"
+    }
+  }
+
+  # Ports onto their flops' tracks, and the output pins for the next station.
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  set grid [$block findTrackGrid $m7]
+  lassign [$grid getGridPatternX 0] origin count step
+  set outputs {}
+  foreach entry $flops {
+    lassign $entry bit inst
+    set data [[$inst findITerm D] getBBox]
+    set output [[$inst findITerm QN] getBBox]
+    dict set outputs $bit [expr {([$output xMin] + [$output xMax]) / 2}]
+    if {[dict size $anchors] > 0} {
+      continue
+    }
+    set center [expr {([$data xMin] + [$data xMax]) / 2}]
+    set track [expr {$origin + round(($center - $origin) / double($step)) * $step}]
+    set bterm [$block findBTerm "$port\[$bit\]"]
+    set pin [lindex [$bterm getBPins] 0]
+    set box [lindex [$pin getBoxes] 0]
+    set half [expr {([$box xMax] - [$box xMin]) / 2}]
+    set low [$box yMin]
+    set high [$box yMax]
+    odb::dbBox_destroy $box
+    odb::dbBox_create $pin $m7 [expr {$track - $half}] $low [expr {$track + $half}] $high
+  }
+  puts "floorplan: $station placed bit by bit above its pins"
+  return $outputs
 }
 
 # POWER GRID

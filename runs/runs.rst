@@ -176,3 +176,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - not run
      - 1,945.5 std after the tree
      - `top <top_route.rst>`_
+   * - T2
+     - the scripts of T3 without the pin alignment (uncommitted)
+     - ``banting_dir``
+     - clock tree; global route failed (GRT-0116)
+     - +27.8 ps after the tree
+     - 0
+     - +12.4 ps at FF
+     - 3,272 (M6 2,110)
+     - not run
+     - --
+     - `top <top_route.rst>`_
+   * - T3
+     - this commit's scripts
+     - ``banting_dir``
+     - clock tree; global route failed (GRT-0116)
+     - +47.8 ps after the tree
+     - 0
+     - +13.3 ps at FF
+     - 3,418 (M6 2,201)
+     - not run
+     - --
+     - `top <top_route.rst>`_

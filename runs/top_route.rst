@@ -95,5 +95,35 @@ engine and beside it (y below 40 um), in tiles of no horizontal capacity. The
 engine only M7, which is vertical, is free. Station 1's flops are placed by
 the placer anywhere in the channel's fence, so most bits need a sideways jog,
 which finds room only in the 2 um under the engine or in the side regions.
-The fix is to place each station's flops by script above their own bits, in
-bit order, so every bit runs straight up M7; it is not made yet.
+Run T2 placed each station's flops by script above their own bits, in bit
+order, even bits in one row and odd bits two rows up, held there, and timed
+the ring chain's scan ports against ``ring_clk``. After its tree the top met
+setup (+27.8 ps at SS) and hold (+12.4 ps at FF), with the top's registers at
+445 to 496 ps. Its global route still overflowed:
+
+.. code-block:: text
+
+   M6              442589         34318            7.75%            11 /  0 / 2110
+   Total          3209923        342636           10.67%            17 /  3 / 3272
+
+Of the 1,076 congested tiles, 1,006 have no capacity at all, and 2,461 of
+the names in them are ``fill_in`` nets, at y below 40 um over the engine. A
+flop's D pin and its port, though within a few tenths of a micron, often fall
+in neighbouring routing tiles, and the global router then puts the sideways
+step in a tile over the engine, where no horizontal layer is free. Run T3
+moves each ``fill_in`` pin onto the M7 track over its flop's D pin and stands
+station 2's flops with their D pins over station 1's outputs.
+
+T3 met setup (+47.8 ps) and hold (+13.3 ps) after its tree, with the top's
+registers at 445 to 497 ps, and its global route overflowed as before:
+
+.. code-block:: text
+
+   M6              442589         35842            8.10%            11 /  0 / 2201
+   Total          3209916        344795           10.74%            16 /  3 / 3418
+
+So neither the stations' placement nor the pins' alignment is the cause, and
+the cause of the congestion south of the banks is still open. The next step
+is to read the congestion map by layer and tile over the engine and the strip
+under it, and the guides of a few ``fill_in`` nets, before another run.
+

@@ -30,19 +30,27 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # CORE PORTS
-# The tester drives and samples every port at 30% of the shift period.
-set core_inputs [get_ports {req_valid req_data[*] resp_ready snoop_ready ack_valid[*] ack_data[*] fill_in[*] scan_en scan_in[*]}]
-set core_outputs [get_ports {req_ready resp_valid resp_data[*] snoop_valid snoop_data[*] fill_out[*] scan_out[*]}]
+# The tester drives and samples every port at 30% of the shift period. The
+# last chain is the ring node's, on ring_clk.
+set ring_chain 14
+set core_inputs [get_ports {req_valid req_data[*] resp_ready snoop_ready ack_valid[*] ack_data[*] fill_in[*] scan_en}]
+set core_outputs [get_ports {req_ready resp_valid resp_data[*] snoop_valid snoop_data[*] fill_out[*]}]
+for {set chain 0} {$chain < $ring_chain} {incr chain} {
+  lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core -max 3000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # RING PORTS
-set_input_delay {*}$ring -max 3000 [get_ports {ring_in[*]}]
-set_input_delay {*}$ring -min 0 [get_ports {ring_in[*]}]
-set_output_delay {*}$ring -max 3000 [get_ports {ring_out[*]}]
-set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
+set ring_inputs [get_ports [list {ring_in[*]} "scan_in\[$ring_chain\]"]]
+set ring_outputs [get_ports [list {ring_out[*]} "scan_out\[$ring_chain\]"]]
+set_input_delay {*}$ring -max 3000 $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max 3000 $ring_outputs
+set_output_delay {*}$ring -min 0 $ring_outputs
 
 # RESETS
 # Both reset pins are asynchronous to their clocks and enter two-flop
