@@ -114,7 +114,7 @@ $(LEVELS:%=cts-%): cts-%: place-%
 
 # ROUTING
 $(LEVELS:%=route-%): route-%: cts-%
-	@STAGE_INPUTS="$(BUILD)/$*/5_cts.odb flow/route.tcl $(call common_tcl,$*) $(call views,$*)" \
+	@STAGE_INPUTS="$(BUILD)/$*/5_cts.odb flow/route.tcl flow/global_route.tcl $(call common_tcl,$*) $(call views,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/6_route.odb" \
 	flow/stage.sh $(BUILD)/$*/6_route.sha256 $(BUILD)/$*/logs/6_route.log \
@@ -124,7 +124,7 @@ $(LEVELS:%=route-%): route-%: cts-%
 # Setup and hold mended on the routed database with its extracted
 # parasitics, where routing left a miss; otherwise the database goes on.
 $(LEVELS:%=eco-%): eco-%: route-%
-	@STAGE_INPUTS="$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl $(call common_tcl,$*) $(call views,$*)" \
+	@STAGE_INPUTS="$(BUILD)/$*/6_route.odb $(BUILD)/$*/6_route.spef flow/eco.tcl flow/global_route.tcl $(call common_tcl,$*) $(call views,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/6_eco.odb" \
 	flow/stage.sh $(BUILD)/$*/6_eco.sha256 $(BUILD)/$*/logs/6_eco.log \

@@ -15,9 +15,8 @@ set block [ord::get_db_block]
 # placement estimates, since on global routes it stopped on a net that the
 # congested route left partly open (RSZ-0074). Every routed net reads its
 # extracted parasitics.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
+source flow/global_route.tcl
+global_routing_layers
 global_route -allow_congestion
 estimate_parasitics -placement
 foreach corner $::corners {
@@ -48,18 +47,39 @@ proc cell_state {} {
 }
 set before [cell_state]
 
-# Cells on a port's net stay as they are. The router could not reach a
-# resized lane input buffer again from its port, which stands off the tracks
-# that the route stage moved onto the macro pins (DRT-0206).
+# Cells on the net of a port that stands off its layer's tracks stay as
+# they are. The router could not reach a resized lane input buffer again
+# from its port, which the route stage had left off the tracks that it moved
+# onto the macro pins (DRT-0206). A port on its tracks keeps its cells free,
+# since hold repair at the top must buffer the fill_in ports' nets.
+proc on_track {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set layer [$box getTechLayer]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lassign [$grid getGridPatternY 0] origin count step
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  return [expr {($center - $origin) % $step == 0}]
+}
+set held {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [on_track $bterm]} {
     continue
   }
   foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
+    set inst [$iterm getInst]
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
   }
 }
+puts "eco: [llength $held] cells on the nets of ports off their tracks held"
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal
@@ -114,12 +134,44 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets route
 global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A cell that moved can leave a neighbour's pin without an access point, and
+# the router then stops (DRT-1231). The wires of that cell's nets go too, and
+# the route runs again.
+level_routing_layers
+set attempts 0
+while {[catch {tee -variable route_messages [list detailed_route -output_drc $reports/6_eco_drc.rpt \
+    -droute_end_iter 64 -verbose 1]} route_error]} {
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_messages]
+  if {$pins eq {} || [incr attempts] > 4} {
+    error $route_error
+  }
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: wires of [$inst getName] routed again for $pin"
+  }
+  global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
+}
 set markers 0
 if {[file exists $reports/6_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [exec cat $reports/6_eco_drc.rpt]]
 }
 puts "eco: detailed_route markers $markers"
+
+# The marks go before the database is written, because global_connect skips
+# do-not-touch cells (ODB-0383), which left 364 engine cells off the
+# supplies.
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 write_db $level_dir/6_eco.odb
 
 # REPORTS

@@ -63,13 +63,6 @@ report_area_figures 6_final
 # routed before them.
 filler_placement $fillers
 
-# The ECO round marks the cells on port nets do-not-touch, and global_connect
-# skips such cells (ODB-0383), which left 364 engine cells off the supplies.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
 global_connect
 check_placement -verbose
 

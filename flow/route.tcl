@@ -50,13 +50,9 @@ if {[dict size $offsets] == 1 && [dict keys $offsets] != $origin % $step} {
 }
 
 # GLOBAL ROUTE
-# M1 is left to pin access, and M2 carries the cell pins' short hops between
-# the rails, so the lower layers keep more of their tracks free than the
-# platform's flat 0.25.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.35
-set_global_routing_layer_adjustment M4-$top_routing_layer 0.2
 pin_access
+source flow/global_route.tcl
+global_routing_layers
 tee -variable global_messages [list global_route -congestion_iterations 50 \
   -congestion_report_file $reports/6_route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
@@ -66,10 +62,35 @@ report_clock_figures 6_1_global_route
 # REPAIR AT GLOBAL ROUTE
 # Wire delays from the routes replace the placement estimates, so slew, setup
 # and hold are repaired again, and the moved cells are routed again.
+#
+# On global routes the resizer legalizes the cells that it adds itself, at
+# the placer's default reach, and keeps every cell out of a fence that it is
+# no member of. So the fences and their groups go, since every cell stands
+# in its place by now, and the level's own legalization follows each repair
+# that adds cells far from any row (a wire buffer over a block).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 repair_design
+detailed_placement -max_displacement $max_displacement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
-global_route -start_incremental
+detailed_placement -max_displacement $max_displacement
+
+# Hold repair on global routes legalizes the whole level after each buffer,
+# which at the top took 20 minutes for its first ten buffers of 271 misses.
+# A level that sets hold_repair_estimate to placement repairs hold on
+# placement estimates, inside the incremental global route.
+if {[info exists hold_repair_estimate] && $hold_repair_estimate eq "placement"} {
+  global_route -start_incremental
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
+} else {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
+  global_route -start_incremental
+}
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 tee -variable incremental_messages [list global_route -end_incremental -verbose \
@@ -88,6 +109,8 @@ foreach {pass messages} [list global $global_messages repair $incremental_messag
   }
 }
 close $report
+
+level_routing_layers
 
 # ANTENNAS
 # The technology LEF states no antenna rules and the kit has no diode, so the
