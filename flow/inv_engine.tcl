@@ -110,9 +110,11 @@ proc place_level_ports {} {
 # select keep the south strip. The lane registers feed all four quarters, so
 # they are fenced in the middle of that strip. Fenced at the west end instead,
 # beside their pins, their paths on to the far counters missed by 168 ps at
-# global route. Each lane input gets a buffer of its own, which the placer
-# puts between the pin and the fence, so the port's driver no longer drives
-# the 75 um of wire alone.
+# global route. Each lane input that the logic reads gets a buffer of its
+# own, fenced with the lane registers, so the decode gates see a sharp edge
+# from a buffer beside them and the port's driver sees the 75 um of wire
+# alone. A buffer at the pin drove that wire into the decode gates' load, and
+# the slew at the far end reached 140 ps at SS.
 set counter_density 0.60
 set lane_fence_width 0.3
 
@@ -138,15 +140,15 @@ proc place_level_regions {} {
     fence counters_$bank [list [expr {$west + $bank * $quarter}] $counter_bottom \
       [expr {$west + ($bank + 1) * $quarter}] $top] $pattern
   }
-  set middle [expr {($west + $east) / 2}]
-  fence lanes [list [expr {$middle - $lane_fence_width * $quarter / 2}] [expr {[$core yMin] / double($dbu)}] \
-    [expr {$middle + $lane_fence_width * $quarter / 2}] $counter_bottom] {^ack_(valid|id)_q}
-
   # LANE INPUT BUFFERS
+  # The core and spare bits of each lane drive nothing.
   global primary_tag
   set index 0
   foreach port [ports_matching {ack_valid* ack_data*}] {
     set net [[$block findBTerm $port] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx4_ASAP7_75t_$primary_tag \
       -buffer_name lane_input_$index -net_name lane_input_net_$index
     foreach iterm [$net getITerms] {
@@ -155,6 +157,10 @@ proc place_level_regions {} {
     incr index
   }
   puts "floorplan: $index lane inputs buffered"
+
+  set middle [expr {($west + $east) / 2}]
+  fence lanes [list [expr {$middle - $lane_fence_width * $quarter / 2}] [expr {[$core yMin] / double($dbu)}] \
+    [expr {$middle + $lane_fence_width * $quarter / 2}] $counter_bottom] {^(ack_(valid|id)_q|lane_input_)}
 }
 
 # POWER GRID

@@ -131,7 +131,9 @@ dict for {clock count} $scan_chains {
 if {[llength $scan_in] != [llength $chains] || [llength $scan_out] != [llength $chains]} {
   error "scan: [llength $chains] chains for [llength $scan_in] scan inputs and [llength $scan_out] outputs"
 }
+set output_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_tag]
 set report [open $level_dir/reports/scan_chains.txt w]
+set index 0
 foreach chain $chains input $scan_in output $scan_out {
   lassign $chain clock flops
   set previous [$input getNet]
@@ -145,9 +147,24 @@ foreach chain $chains input $scan_in output $scan_out {
     $pin connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
+
+  # A last flop that also drives logic reaches its port through a buffer
+  # beside it, so the port net holds only that buffer and the port.
   $output disconnect
-  $output connect $previous
+  if {[llength [$previous getITerms]] > 1 || [llength [$previous getBTerms]] > 0} {
+    set last [lindex $flops end]
+    set buffer [odb::dbInst_create $block $output_buffer scan_output_$index]
+    set net [odb::dbNet_create $block scan_output_net_$index]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $output connect $net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+  } else {
+    $output connect $previous
+  }
   puts $report "[$input getName] [$output getName] $clock [llength $flops] [[lindex $flops 0] getName] [[lindex $flops end] getName]"
+  incr index
 }
 close $report
 remove_unloaded_ties
