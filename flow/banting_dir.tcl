@@ -18,22 +18,22 @@ set core_margin_y 1.08
 set macro_row_halo 1.08
 set aspect 1.2
 
-# Each bank's origin must stay on the 1.728 um grid below too, so the pitch of the bank
-# row is rounded up to it. With a pitch of bank width plus gap (51.03 um),
-# banks 1 to 3 stood off the M5 tracks and their clk pins had no access
-# point (DRT-0073).
-set bank_pitch [expr {ceil(($bank_width + $bank_gap) / 1.728) * 1.728}]
-set bank_row_width [expr {3 * $bank_pitch + $bank_width}]
-set core_height [expr {$engine_height + $channel + $bank_height + $north_strip + 2.16}]
-set die_height_estimate [expr {$core_height + 2 * $core_margin_y}]
-set side_width [expr {($aspect * $die_height_estimate - 2 * $core_margin_x - $bank_row_width) / 2}]
-set core_width [expr {$bank_row_width + 2 * $side_width}]
-
 # Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which every
 # site, row and routing track of M1 to M5 divides, so the blocks' pins stay
 # on the top's tracks.
 set grid_x 1.728
 set grid_y 2.16
+
+# Each bank's origin must stay on that grid too, so the pitch of the bank
+# row is rounded up to it. With a pitch of bank width plus gap (51.03 um),
+# banks 1 to 3 stood off the M5 tracks and their clk pins had no access
+# point (DRT-0073).
+set bank_pitch [expr {ceil(($bank_width + $bank_gap) / $grid_x) * $grid_x}]
+set bank_row_width [expr {3 * $bank_pitch + $bank_width}]
+set core_height [expr {$engine_height + $channel + $bank_height + $north_strip + 2.16}]
+set die_height_estimate [expr {$core_height + 2 * $core_margin_y}]
+set side_width [expr {($aspect * $die_height_estimate - 2 * $core_margin_x - $bank_row_width) / 2}]
+set core_width [expr {$bank_row_width + 2 * $side_width}]
 
 # ROUTING
 set top_routing_layer M7
@@ -41,6 +41,7 @@ set top_routing_layer M7
 # the blocks move to the channel and the north strip, up to 190 um away.
 set max_displacement {110 190}
 set placement_density 0.55
+set hold_repair_estimate placement
 
 # SCAN
 set scan_chains {clk rest ring_clk 1}
@@ -127,6 +128,64 @@ proc place_level_ports {} {
       error "floorplan: port [$bterm getName] has no place in the pin plan"
     }
   }
+  buffer_level_ports
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer first. The lanes, the blocks'
+# scan ports and the resets ran straight to the engine's pins, the blocks'
+# pins and synchronizer flops, and two valid outputs came from gates that
+# also feed logic. A port whose net holds a single buffer or inverter and
+# the port is left as it is, and so are the clock ports, which the trees
+# start from, and the scan outputs that tie cells hold until the chains are
+# stitched.
+proc buffer_level_ports {} {
+  global primary_tag
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clock_ports [get_full_name $source] 1
+    }
+  }
+  set added 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [dict exists $clock_ports [$bterm getName]]} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0 || [llength [$net getBTerms]] > 1} {
+      continue
+    }
+    if {[llength $iterms] == 1} {
+      set cell [[[lindex $iterms 0] getInst] getMaster]
+      if {![$cell isBlock] && [regexp {^(BUF|INV|TIE)} [$cell getName]]} {
+        continue
+      }
+    }
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $master port_buffer_$name]
+    set inner [odb::dbNet_create $block port_net_$name]
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach iterm $iterms {
+        set mterm [$iterm getMTerm]
+        set inst [$iterm getInst]
+        $iterm disconnect
+        [$inst findITerm [$mterm getName]] connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    incr added
+  }
+  puts "floorplan: $added port buffers"
 }
 
 # Fences by instance name: ingress, egress and snoop fence in the west
@@ -158,6 +217,15 @@ proc place_level_regions {} {
   set station_east [expr {$east + $bank_gap}]
   fence channel [list $station_west [expr {$engine_top + 1.08}] $station_east [expr {$engine_top + 5.4}]] {^u_fill_s1/}
   fence north [list $station_west [expr {$bank_top + 1.08}] $station_east $y1] {^u_fill_s2/}
+
+  # The taps go in first, as the floorplan stage places them afterwards
+  # again, and the stations' flops stand between them. Placed after the
+  # stations, the taps found no room in the stations' rows, where 75 cells
+  # stood up to 85 um from a tap.
+  global macro_row_halo primary_tag
+  tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_$primary_tag \
+    -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
+    -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
   set outputs [place_station u_fill_s1 fill_in [expr {$engine_top + 1.08}] $station_west $station_east]
   place_station u_fill_s2 fill_out [expr {$bank_top + 1.08}] $station_west $station_east $outputs
@@ -196,6 +264,18 @@ proc place_station {station port bottom west east {anchors {}}} {
     error "floorplan: [llength $flops] flops of $station found, 272 expected"
   }
 
+  # Cells that stand in the station's rows already (the taps), by row.
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[lsearch -exact $levels [$box yMin]] >= 0} {
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+
   # Bits in order, each row packed from the west, so a flop that the
   # fence's edge pushes aside moves its neighbours only as far as needed.
   set row_end {}
@@ -226,6 +306,14 @@ proc place_station {station port bottom west east {anchors {}}} {
       set high [expr {min([$row_box xMax], round($east * $dbu)) - $width}]
       set wanted [expr {max($center - $width / 2, $low)}]
       set x [expr {[$row_box xMin] + int(ceil(($wanted - [$row_box xMin]) / double($site))) * $site}]
+      if {[dict exists $taken $level]} {
+        foreach span [lsort -integer -index 0 [dict get $taken $level]] {
+          lassign $span span_low span_high
+          if {$x < $span_high && $x + $width > $span_low} {
+            set x [expr {[$row_box xMin] + int(ceil(($span_high - [$row_box xMin]) / double($site))) * $site}]
+          }
+        }
+      }
       if {$x <= $high} {
         $inst setOrient [$row getOrient]
         $inst setLocation $x $y
@@ -291,9 +379,11 @@ proc build_level_grid {} {
   # The blocks' pins face the channel on M5, and an abstract leaves them
   # reachable only from outside the block. A core M5 strap that ran up to a
   # pin left it no access point (DRT-0073 on three banks' clk), so the core
-  # grid stops 2.16 um short of the blocks' south and north edges.
+  # grid stops short of the blocks' south and north edges, by the rows' own
+  # halo. At 2.16 um the rows next to the blocks kept their rails but lost
+  # their vias, and trial T4 read 67% of drop at the channel's station.
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {dir_bank inv_engine} \
-    -orient {R0} -halo {0.5 2.16 0.5 2.16}
+    -orient {R0} -halo [list 0.5 $::macro_row_halo 0.5 $::macro_row_halo]
   add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid blocks -layers {M7 M8}
@@ -419,6 +509,8 @@ proc place_level_block_clocks {pins} {
   # the legal placement.
   global max_displacement
   detailed_placement -max_displacement $max_displacement
+  isolate_long_clock_wires
+  detailed_placement -max_displacement $max_displacement
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
@@ -462,6 +554,60 @@ proc place_level_block_clocks {pins} {
     incr added
   }
   puts "cts: $added balance buffers"
+}
+
+# LONG CLOCK WIRES
+# The north station's leaf buffers hang on nets in the channel together with
+# channel loads, and reach the north strip through the gaps between the banks.
+# In trial T4 one such net ran 334 um, against about 250 on the placement
+# estimate, and its north leaf came 197 ps after its driver at FF, so the
+# north station was clocked up to 150 ps after the rest and held 760 hold
+# misses. Every clock load farther than long_clock_wire from its driver gets
+# a strong driver of its own beside that driver, so the long wire is a net
+# of two pins, driven hard and estimated about as it is routed.
+set long_clock_wire 100.0
+
+proc isolate_long_clock_wires {} {
+  global long_clock_wire primary_tag
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
+  set limit [expr {round($long_clock_wire * 1000)}]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] < 3} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found load_x load_y
+      if {abs($load_x - $x) + abs($load_y - $y) > $limit} {
+        lappend far [list $driver $iterm]
+      }
+    }
+  }
+  set index 0
+  foreach entry $far {
+    lassign $entry driver iterm
+    set box [[$driver getInst] getBBox]
+    $iterm disconnect
+    set net [clock_buffer clkbuf_long_$index $strong [expr {[$box xMin] / 1000.0}] \
+      [expr {[$box yMin] / 1000.0}] [$driver getNet]]
+    $iterm connect $net
+    incr index
+  }
+  puts "cts: $index long clock wires given drivers of their own"
 }
 
 # LEAVES
@@ -611,8 +757,64 @@ proc join_fences {} {
   puts "placement: $joined new cells joined the fence they stand in"
 }
 
+# Repair puts a port's buffers beside the port, and the fill_in ports lie
+# under the engine. Legalized from there, the buffers of bits near the
+# engine's ends went sideways into the bottom row, up to 37 um from their
+# bits, and their wires ran along the 2 um under the engine. So a new cell
+# that stands over a block, or in a strip too narrow for rows between a
+# block and the core's edge, first moves straight across the block's other
+# edge, where it keeps its x, into the first row past the halo. There it
+# joins the fence that it stands in.
+proc lift_off_blocks {} {
+  global macro_row_halo
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set die [$block getDieArea]
+  set room 2160
+  set clearance [expr {round($macro_row_halo * 1000) + 135}]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set up [expr {[$core yMax] - [$box yMax] >= $room}]
+      set down [expr {[$box yMin] - [$core yMin] >= $room}]
+      set bottom [expr {$down ? [$box yMin] : [$die yMin]}]
+      set top [expr {$up ? [$box yMax] : [$die yMax]}]
+      lappend outlines [list [$box xMin] $bottom [$box xMax] $top [$box yMin] [$box yMax] $up $down]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach outline $outlines {
+      lassign $outline x0 y0 x1 y1 south north up down
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
+        continue
+      }
+      if {$up && (!$down || $north - $y <= $y - $south)} {
+        set target [expr {$north + $clearance}]
+      } elseif {$down} {
+        set target [expr {$south - $clearance - [$box getDY]}]
+      } else {
+        break
+      }
+      lassign [$inst getLocation] location_x location_y
+      $inst setLocation $location_x $target
+      incr moved
+      break
+    }
+  }
+  puts "placement: $moved new cells moved off the blocks"
+}
+
 rename detailed_placement stock_detailed_placement
 proc detailed_placement {args} {
+  lift_off_blocks
   join_fences
   stock_detailed_placement {*}$args
 }

@@ -32,7 +32,7 @@ set ring [at_mean_arrival ring_clk]
 # CORE PORTS
 # The tester drives and samples every port at 30% of the shift period. The
 # last chain is the ring node's, on ring_clk.
-set ring_chain 14
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_inputs [get_ports {req_valid req_data[*] resp_ready snoop_ready ack_valid[*] ack_data[*] fill_in[*] scan_en}]
 set core_outputs [get_ports {req_ready resp_valid resp_data[*] snoop_valid snoop_data[*] fill_out[*]}]
 for {set chain 0} {$chain < $ring_chain} {incr chain} {

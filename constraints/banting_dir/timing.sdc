@@ -62,7 +62,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out[*]}]
 
 # TEST
 # The last chain is the ring node's, on ring_clk. The others are on clk.
-set ring_chain 14
+set ring_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
 set core_scan_in {scan_en}
 set core_scan_out {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {
