@@ -63,7 +63,8 @@ fi
 
 # OWN CHECKS
 # The four-state reset simulation on the RTL, the cell check and the scan
-# shift on the placed bank, each also on its bad input, which must fail.
+# shift on the placed bank, each also on its bad input, which must fail, and
+# the clock skew script on its bad input.
 expect_failure() {
   local name=$1
   local pattern=$2
@@ -93,6 +94,12 @@ scripts/scan_shift dir_bank build/dir_bank/4_place.odb --work build/ci/scan > bu
   || failed+=("scan_shift")
 expect_failure scan_shift "chain 1 .* broken" scripts/scan_shift dir_bank build/dir_bank/4_place.odb \
   --work build/ci/scan_bad --break tests/cases/scan_break_bank_chain1.sed
+
+# The skew script on a hand-made top whose partition is clocked 110 ps late.
+case=tests/cases/clock_skew_late_partition
+expect_failure clock_skew "CLOCK SKEW FAIL" scripts/clock_skew --partitions dir_bank \
+  --netlist banting_dir=$case/banting_dir.v --netlist dir_bank=$case/dir_bank.v \
+  --sdc $case/func.sdc --no-spef --out build/ci/clock_skew_bad
 
 if [ ${#failed[@]} -gt 0 ]; then
   printf 'ci: failed: %s\n' "${failed[@]}"

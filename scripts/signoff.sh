@@ -30,7 +30,8 @@ done
 
 # OWN CHECKS
 # What the command does not judge: scan shift through every chain, the
-# four-state reset simulation, utilization and SLVT share, and flat timing.
+# four-state reset simulation, utilization and SLVT share, flat timing, and
+# clock skew across the partitions' edges with each level's insertion delay.
 own() {
   local name=$1
   shift
@@ -49,6 +50,7 @@ for level in $levels; do
 done
 own four_state scripts/four_state
 own flat_timing scripts/flat_timing
+own clock_skew scripts/clock_skew
 
 printf 'signoff: %s\n' "${summary[@]}"
 if [ ${#failed[@]} -gt 0 ]; then
