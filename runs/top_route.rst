@@ -122,8 +122,80 @@ registers at 445 to 497 ps, and its global route overflowed as before:
    M6              442589         35842            8.10%            11 /  0 / 2201
    Total          3209916        344795           10.74%            16 /  3 / 3418
 
-So neither the stations' placement nor the pins' alignment is the cause, and
-the cause of the congestion south of the banks is still open. The next step
-is to read the congestion map by layer and tile over the engine and the strip
-under it, and the guides of a few ``fill_in`` nets, before another run.
+So neither the stations' placement nor the pins' alignment is the cause.
+
+Capacity of the top layer over the blocks
+-----------------------------------------
+
+A global route of T3's clock tree database with five extra iterations, in a
+scratch folder, left 11,762 overflows, and its congestion report is the 2D
+one: over the engine and the banks the vertical capacity summed over all
+layers was 0, where M7 should have had about 2,600 tracks across the
+engine. The guide of ``fill_in[104]`` went up on M5, which the engine
+obstructs, rather than on M7:
+
+.. code-block:: text
+
+   fill_in[104]
+   114570 0 115140 570 M7
+   113430 0 114000 46740 M5
+
+The global router gives its highest routing layer the obstructions of the
+layer under it wherever a macro obstructs that layer. The blocks' abstracts
+obstruct M1 to M6, and the top routes up to M7, so M7 lost its capacity over
+every block. Over the engine no layer was left, so the fill bits over it
+detoured round its ends, which is where T1 to T3 overflowed.
+
+``flow/global_route.tcl`` now holds the global-route settings that the route
+and ECO stages share. Where a macro obstructs the layer under the level's
+top layer, the global router gets one layer more (M8 at the top) with its
+capacity set to 0, and the detailed router and extraction keep to the
+level's own layers. The partitions' SRAMs obstruct only M1 to M4, so the
+partitions route as before. With the extra layer, the same scratch route
+reported M7's resources at 733,354 against 434,384 and no overflow after
+30 extra iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of T3's tree
+     - M7 resources
+     - Overflow
+   * - M2 to M7 (T3, 50 iterations)
+     - 434,384
+     - 3,418 (M6 2,201)
+   * - M2 to M7, M8 with no capacity (30 iterations)
+     - 733,354
+     - 0
+
+Repair at global route (trial T4)
+---------------------------------
+
+Trial T4 runs the route stage of this commit on T3's clock tree database.
+Its repair after the global route first stopped in legalization:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 76 instances:
+   [ERROR DPL-0036] Detailed placement failed.
+
+On global routes the resizer legalizes the cells that it adds by itself, at
+the placer's default reach of 27 um, and keeps every cell out of a fence of
+which it is no member. The 76 were wire buffers that repair put on the fill
+bus over the banks and hold buffers in the fenced north strip. The route
+stage now removes the fences, since every cell stands in its place after
+the tree, and runs the level's own legalization after the slew and setup
+repairs. Before each legalization at the top, a new cell over a block, or
+in the strip too narrow for rows between the engine and the core's south
+edge, moves straight across the block, keeping its x. This also keeps the
+hold buffers of the ``fill_in`` ports out of the bottom row's gaps, where
+the tree stage had legalized those near the engine's ends, up to 37 um
+sideways.
+
+Hold repair on global routes then legalized the whole top after each
+buffer. Ten legalizations took 20 minutes for the first of 271 endpoints,
+so the run was stopped. The top now repairs hold on placement estimates,
+inside the incremental global route (``hold_repair_estimate``). That took
+under a minute (120 hold buffers), and the incremental route had no
+overflow.
 
