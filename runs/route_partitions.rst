@@ -270,3 +270,41 @@ marker. What stays is one lane input, ``ack_data[100]`` to
 because an earlier round that resized a lane input buffer could not reach
 its port again (``DRT-0206``). The engine has 26,497 cells, 62.2%
 utilization after routing and 4.1% SLVT.
+
+Runs R3 and E4
+--------------
+
+Both partitions were built again with this commit's scan stitching (a
+buffer in front of a scan output whose last flop also feeds logic) and
+route stage (fences dropped before repair, the level's own legalization
+after each repair). The bank's scan outputs needed no buffer.
+
+R3 routed the bank with no overflow and no router marker, and its ECO round
+had nothing to mend (setup +18.9 ps at SS). Its whole sign-off run says
+FAIL on one item only:
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 10 items passed, 48 s
+           fail slew/func/TT: 60.684 ps (at most 60), u_table/g_entry[14].value[18]$_DFF_P_/CLK; 2 of 2107 pins over
+
+R2 passed this item. The legalization after each repair, new in R3, moved
+cells of that leaf; the leaf's driver is not yet sized for it. The item is
+listed in ``signoff/pending``.
+
+E4 took the engine from its new placement (lane input buffers fenced with
+the lane registers) through detailed routing without overflow or marker,
+but its setup at SS fell from -19.0 ps after the tree to -62.6 ps at global
+route and -157.6 ps after repair there, on counter-to-counter paths between
+the banks' counter groups through the completion select. Its ECO round then
+stopped:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'clone6108/Y' and net 'net6102' at grid (33345, 11685): found route to 1 pins, expected 6
+
+The repair at global route made the worst path 95 ps worse, which is not
+explained yet; the next run repairs setup there without cloning, as the
+ECO round's own repair already does for RSZ-0074, and reads the paths
+before and after. E4 has no final database, so the engine's views and
+whole run are still E3's.

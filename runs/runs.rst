@@ -198,3 +198,36 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - not run
      - --
      - `top <top_route.rst>`_
+   * - T4 (trial)
+     - route stage of d8a2c1d, ECO and finishing of 5e27d38's ``eco.tcl``, on T3's clock tree database in a scratch folder
+     - ``banting_dir``
+     - GDS; trial sign-off without the decks
+     - +28.9 ps after the ECO round (+26.4 after routing)
+     - 0
+     - -28.4 ps at FF after the ECO round (-85.3 after routing)
+     - 0
+     - 0 after routing, 4 M6 shorts after the ECO round
+     - 1,871.4 std (sign-off)
+     - `top <top_route.rst>`_
+   * - R3
+     - d8a2c1d to a5e7d2b (route, ECO and scan of this flow)
+     - ``dir_bank``
+     - whole sign-off: FAIL on clocks only
+     - +18.9 ps at SS (flow); sign-off 0.018875 ns
+     - 0
+     - +12.8 ps at FF (sign-off)
+     - 0
+     - 0
+     - 1,617.7 std (sign-off)
+     - `partitions <route_partitions.rst>`_
+   * - E4
+     - a5e7d2b, in the repository's build
+     - ``inv_engine``
+     - detailed route; ECO stopped on RSZ-0074
+     - -144.7 ps after routing (-62.6 at global route, -157.6 after its repair)
+     - -4,074.2
+     - --
+     - 0
+     - 0
+     - --
+     - `partitions <route_partitions.rst>`_
