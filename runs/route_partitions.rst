@@ -304,7 +304,7 @@ stopped:
    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'clone6108/Y' and net 'net6102' at grid (33345, 11685): found route to 1 pins, expected 6
 
 The repair at global route made the worst path 95 ps worse, which is not
-explained yet; the next run repairs setup there without cloning, as the
-ECO round's own repair already does for RSZ-0074, and reads the paths
-before and after. E4 has no final database, so the engine's views and
-whole run are still E3's.
+explained yet, and the ECO round's rebuffering reads global routes that do
+not reach every pin of a cloned gate's net. Neither cause has been read in
+the paths yet. E4 has no final database, so the engine's views and whole
+run are still E3's.
