@@ -308,3 +308,41 @@ explained yet, and the ECO round's rebuffering reads global routes that do
 not reach every pin of a cloned gate's net. Neither cause has been read in
 the paths yet. E4 has no final database, so the engine's views and whole
 run are still E3's.
+
+Run E5 (scripts not in this commit)
+-----------------------------------
+
+E5 rebuilt the engine in a separate working copy with three further changes
+that are not in this commit. The register file stands at y = 4.32 um, so
+its M4 pins lie on the tracks; the route stage then keeps the M4 tracks and
+the ECO round holds no cell. The ECO round repairs setup by Vt swaps, sizing
+and pin swaps alone, which avoids RSZ-0074, and it holds port nets as well as
+their cells, which avoids RSZ-3009. The retry after DRT-1231 is taken out,
+since one run left 278 router markers with it. The whole sign-off run of E5
+says FAIL, and its figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E5
+   * - Setup, func, SS
+     - +11.9 ps
+   * - Hold, FF
+     - +13.3 ps
+   * - Cells placed
+     - 25,685
+   * - Utilization after route
+     - 62.1%
+   * - SLVT
+     - 4.5%
+   * - IR drop
+     - 0.66%
+   * - Router markers
+     - 0
+
+It passes structure, exceptions and port buffers. It fails two items. The
+first is electrical: 437 ps of slew at SS on 8 pins, against a limit of
+320 ps. One buffer there drives ``ack_valid_q[42]`` to 16 counters over
+127 um of wire, and the ECO round's ``repair_design`` leaves that net as it
+is. The second is record, because its figures moved from E3's.
