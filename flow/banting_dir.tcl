@@ -441,7 +441,7 @@ proc clock_buffer {name master x y from} {
 # Mean latency of the top's registers and of the blocks' registers at SS,
 # in seconds.
 proc clock_means {pins} {
-  estimate_parasitics -placement
+  estimate_clock_balance
   lassign [::clock_arrival::measure clk] name registers means
   set top [dict get $means slow]
   set sum 0.0
@@ -621,6 +621,112 @@ proc isolate_long_clock_wires {} {
   puts "cts: $index long clock wires given drivers of their own"
 }
 
+# South and north edges of the bank row, in database units.
+proc bank_row_limits {} {
+  set south ""
+  set north ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dir_bank"} {
+      set box [$inst getBBox]
+      set south [expr {$south eq "" ? [$box yMin] : min($south, [$box yMin])}]
+      set north [expr {$north eq "" ? [$box yMax] : max($north, [$box yMax])}]
+    }
+  }
+  return [list $south $north]
+}
+
+# LONG CLOCK WIRE ESTIMATE
+# The long clock wires cross the bank row on M7, which extracts at about 31
+# ohm/um and 0.18 fF/um (run T4), against the 19 ohm/um of M5 that the
+# placement estimate takes for every clock wire. Balanced on that estimate,
+# run T5 clocked station 2 up to 100 ps after the port registers' mean at SS.
+# So the balance reads the placement estimate with each long wire across the
+# row replaced by a ladder of the extracted figures over its vertical run,
+# and of M5's over its horizontal run, half at each end. The estimate goes
+# through SPEF because a corner takes its parasitics from one source.
+set row_wire_resistance 0.031
+set row_wire_capacitance 0.18
+set row_wire_steps 8
+
+# The ladder of one net, with its pins named as the estimate names them.
+proc row_wire_ladder {name driver load run rise} {
+  global row_wire_resistance row_wire_capacitance row_wire_steps
+  set horizontal_resistance 0.0193
+  set horizontal_capacitance 0.1716
+  set segments [list [list [expr {$run / 2}] $horizontal_resistance $horizontal_capacitance]]
+  for {set step 0} {$step < $row_wire_steps} {incr step} {
+    lappend segments [list [expr {$rise / $row_wire_steps}] $row_wire_resistance $row_wire_capacitance]
+  }
+  lappend segments [list [expr {$run / 2}] $horizontal_resistance $horizontal_capacitance]
+  set total 0.0
+  set caps {}
+  set resistors {}
+  set from $driver
+  set node 0
+  foreach segment $segments {
+    lassign $segment length resistance capacitance
+    incr node
+    set total [expr {$total + $length * $capacitance}]
+    lappend caps "$node $name:$node [expr {$length * $capacitance}]"
+    lappend resistors "$node $from $name:$node [expr {max($length * $resistance, 1e-6)}]"
+    set from $name:$node
+  }
+  lappend resistors "[incr node] $from $load 1e-6"
+  return [join [list "*D_NET $name $total" *CONN "*I $driver O" "*I $load I" \
+    *CAP {*}$caps *RES {*}$resistors *END] \n]
+}
+
+proc estimate_clock_balance {} {
+  set block [ord::get_db_block]
+  lassign [bank_row_limits] south north
+  set wires {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_long_* [$inst getName]]} {
+      continue
+    }
+    set driver [$inst findITerm Y]
+    set net [$driver getNet]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+    if {[llength $loads] != 1} {
+      error "cts: [$net getName] has [llength $loads] loads, one expected"
+    }
+    lassign [$driver getAvgXY] found x y
+    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
+    if {($y < $south && $load_y > $north) || ($y > $north && $load_y < $south)} {
+      dict set wires [$net getName] [list [expr {abs($load_x - $x) / 1000.0}] [expr {abs($load_y - $y) / 1000.0}]]
+    }
+  }
+  if {$wires eq {}} {
+    estimate_parasitics -placement
+    return
+  }
+  set base $::env(LEVEL_DIR)/clock_balance
+  estimate_parasitics -placement -spef_file $base.spef
+  foreach corner $::corners {
+    set file [open ${base}_$corner.spef]
+    set text [read $file]
+    close $file
+    dict for {name length} $wires {
+      set start [string first "\n*D_NET $name " $text]
+      if {$start < 0} {
+        error "cts: $name is missing from the placement estimate"
+      }
+      set end [expr {[string first "\n*END\n" $text $start] + 5}]
+      set estimate [string range $text $start $end]
+      if {![regexp -line {^\*I (\S+) O} $estimate -> driver] || ![regexp -line {^\*I (\S+) I} $estimate -> load]} {
+        error "cts: the estimate of $name has no driver or load"
+      }
+      set ladder [row_wire_ladder $name $driver $load {*}$length]
+      set text [string replace $text $start $end "\n$ladder\n"]
+    }
+    set file [open ${base}_$corner.spef w]
+    puts -nonewline $file $text
+    close $file
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+  puts "cts: [dict size $wires] long clock wires across the bank row estimated as extracted"
+}
+
 # LEAVES
 # The north station's registers sit beyond 175 um of M7 over the banks,
 # where no buffer can stand, and the tree's upper levels, which the builder
@@ -633,7 +739,7 @@ proc isolate_long_clock_wires {} {
 # drives keep their arrival.
 set leaf_window 20.0
 set leaf_step 20.0
-set leaf_step_limit 12
+set leaf_step_limit 16
 
 # Register clock pins on each driver, with their mean SS arrival in ps.
 proc leaf_groups {} {
@@ -683,7 +789,7 @@ proc balance_leaves {} {
   set inserted 0
   set target ""
   for {set round 0} {$round < 2} {incr round} {
-    estimate_parasitics -placement
+    estimate_clock_balance
     set groups [leaf_groups]
     if {$target eq ""} {
       set target 0.0
@@ -858,15 +964,7 @@ proc buffer_level_crossings {} {
   global primary_tag
   set block [ord::get_db_block]
   set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
-  set south ""
-  set north ""
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "dir_bank"} {
-      set box [$inst getBBox]
-      set south [expr {$south eq "" ? [$box yMin] : min($south, [$box yMin])}]
-      set north [expr {$north eq "" ? [$box yMax] : max($north, [$box yMax])}]
-    }
-  }
+  lassign [bank_row_limits] south north
   set crossing {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {

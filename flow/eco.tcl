@@ -140,7 +140,7 @@ proc split_far_loads {pins clock} {
     set driver_inst [sta::sta_to_db_inst [$driver instance]]
     set odb_net [sta::sta_to_db_net $net]
     if {[$driver_inst isDoNotTouch] || [$odb_net isDoNotTouch]} {
-      puts "eco: $net_name is driven by a held cell, left as it is"
+      puts "eco: $net_name or its driver is held, left as it is"
       continue
     }
     set sum_x 0
@@ -219,7 +219,16 @@ if {$rewired ne {}} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+
+# The engine's lane inputs carry 700 ps of input delay and take their hold
+# buffers on the port nets, so its hold repair keeps 25 ps of setup slack. A
+# lane buffer that repair placed on its estimated wires missed setup by
+# 20.8 ps on the extracted ones (run E6).
+set hold_setup_margin 0
+if {$level eq "inv_engine"} {
+  set hold_setup_margin 25
+}
+repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_utilization 85
 
 set changed {}
 foreach inst [$block getInsts] {
