@@ -74,6 +74,13 @@ their reasons:
   registers over 308 to 578 ps at SS. Before each legalization at the top,
   every new cell now joins the fence that it stands in, which brought the
   spread to 308 to 444 ps in the same trial.
+- At the top, every clock load more than 100 um from its driver gets a
+  BUFx16f of its own beside that driver. A group of registers on one driver
+  that is early against the latest group at SS then gets BUFx4 delay buffers,
+  one for each 20 ps that it lacks, at most 16. The balance reads every clock
+  wire across the bank row as M7 with its extracted 31 ohm/um and 0.18
+  fF/um, because on M5's estimate station 2 ended 100 ps after the port
+  registers' mean in run T5.
 - The port budgets count from the registers' mean clock arrival, which exists
   only once the tree is built. The flow SDC is read again after the build
   with ``::clock_tree_built`` set to 1, so every port delay refers to a

@@ -223,13 +223,17 @@ the engine and the banks, so each station sits where its hop is one cycle.
 A net from the channel to the north strip crosses a bank on about 175 um of
 M7, where no repeater can stand. The extraction rules give M7 31 ohm/um at its
 minimum width, and in the trial route T4 even a BUFx16f left 387 ps of slew at
-station 2 against the limit of 320 ps. So the route stage drives every signal
-net across the bank row from a BUFx16f beside its driver, and every net across
-the row, clock nets included, is drawn 0.16 um wide on M7, the layer's next
-legal width, with 0.072 um spacing. The rule is set for detailed routing only,
-because the global router's usage count underflows on a net with a rule
-(GRT-0228). The ECO round clears the rule for its global route and sets it
-again before its detailed route.
+station 2 against the limit of 320 ps. The route stage drives every signal
+net across the bank row from a BUFx16f beside its driver, which halves the
+worst slew but does not bring it under the limit. A wire of M7's next legal
+width (0.16 um) stopped the global router and slowed the detailed router
+about sevenfold, so it is not in the flow, and the slew of these nets is
+listed as open.
+
+The clock reaches station 2 on the same kind of wire. The tree's leaf balance
+therefore reads each clock wire across the row with M7's extracted
+resistance and capacitance per micron, and every other clock wire with M5's
+estimate.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps in its own areas, M7 straps
 of 0.544 um every 10.8 um, and the M8 and M9 mesh of 1.6 um straps every 25 um,
