@@ -567,6 +567,61 @@ proc place_level_block_clocks {pins} {
   puts "cts: $added balance buffers"
 }
 
+# NORTH STRIP CLOCK
+# Built as one tree, the clock zigzagged across the bank row: the builder put
+# upper levels over the banks, legalization moved some of them to the north
+# strip, and their children in the channel then sat behind two wires of
+# 175 um of M7. In run T6 that put station 1's leaves 638 ps after the port
+# at SS. So the north strip's registers get a tree of their own, fed from
+# the clk port through a chain of BUFx16f that climbs the east region, where
+# the top owns every layer, and enters the strip at its east end. The chain
+# stands on the port's net during the build, so that the builder makes the
+# strip's tree, and moves back to the port's net after it.
+rename clock_tree_synthesis stock_clock_tree_synthesis
+proc clock_tree_synthesis {args} {
+  global bank_gap primary_tag
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
+  set port_net [[$block findBTerm clk] getNet]
+  lassign [bank_row_limits] south north
+  lassign [bank_row_span] west east
+  set north_sinks {}
+  foreach iterm [$port_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$y > $north && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend north_sinks $iterm
+    }
+  }
+  if {$north_sinks eq {}} {
+    stock_clock_tree_synthesis {*}$args
+    return
+  }
+  set column [expr {$east + $bank_gap + 2.0}]
+  set channel_y [expr {$south / 1000.0 - 2.7}]
+  set middle_y [expr {($south + $north) / 2000.0}]
+  set strip_y [expr {$north / 1000.0 + 2.16}]
+  set net [clock_buffer clkbuf_north_0 $strong $column $channel_y $port_net]
+  set net [clock_buffer clkbuf_north_1 $strong $column $middle_y $net]
+  set net [clock_buffer clkbuf_north_2 $strong [expr {$east - 3.0}] $strip_y $net]
+  foreach iterm $north_sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "cts: [llength $north_sinks] north strip clock pins on a tree of their own"
+
+  # The builder counts the chain's whole tree as the insertion delay of one
+  # sink and delayed the register tree by twelve BUFx12 to meet it. The leaf
+  # balance below aligns the groups instead.
+  stock_clock_tree_synthesis {*}$args -no_insertion_delay
+
+  set input [[$block findInst clkbuf_north_0] findITerm A]
+  if {[$input getNet] ne $port_net} {
+    puts "cts: the north strip's chain moves from [[$input getNet] getName] to the port's net"
+    $input disconnect
+    $input connect $port_net
+  }
+}
+
 # LONG CLOCK WIRES
 # The north station's leaf buffers hang on nets in the channel together with
 # channel loads, and reach the north strip through the gaps between the banks.
