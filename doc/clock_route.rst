@@ -74,6 +74,15 @@ their reasons:
   registers over 308 to 578 ps at SS. Before each legalization at the top,
   every new cell now joins the fence that it stands in, which brought the
   spread to 308 to 444 ps in the same trial.
+- At the top, the north strip's registers (station 2) get a tree of their
+  own. A chain of three BUFx16f from the ``clk`` port climbs the east region,
+  where the top owns every layer, and enters the strip at its east end. Built
+  as one tree with the rest, the clock crossed the bank row twice on the way
+  to some of station 1's leaves, because legalization moved upper levels of
+  the tree from over the banks into the north strip (run T6, latest group
+  638.6 ps at SS). The tree builder is told to add no insertion delay, since
+  it counted the chain's whole tree as one sink's insertion delay and put
+  twelve BUFx12 ahead of the register tree to meet it.
 - At the top, every clock load more than 100 um from its driver gets a
   BUFx16f of its own beside that driver. A group of registers on one driver
   that is early against the latest group at SS then gets BUFx4 delay buffers,
