@@ -49,10 +49,10 @@ inv_engine,core_area_um2,6027.23
 inv_engine,die_area_um2,6469.88
 inv_engine,excepted_endpoints,0
 inv_engine,exceptions,2
-inv_engine,hold_slack_ns,0.013427
+inv_engine,hold_slack_ns,0.013398
 inv_engine,period_ns,1
-inv_engine,power_mw,13.2182
-inv_engine,setup_slack_ns,-0.020837
+inv_engine,power_mw,13.2177
+inv_engine,setup_slack_ns,0.010526
 inv_engine,synth_cells,20642
 inv_engine,timed_endpoints,14172
-inv_engine,wire_length_um,169268
+inv_engine,wire_length_um,169271
