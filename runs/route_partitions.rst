@@ -429,3 +429,45 @@ placement estimates, which may be why it did not see the miss. That was not
 checked.
 This stays open. The engine's views for the top are E6's, so a new engine
 run means a new top run.
+
+Runs R5 and E7: both partitions signed off
+------------------------------------------
+
+Both partitions were rebuilt from synthesis in an empty build at 87b879b.
+The ECO round's hold repair in the engine now keeps 25 ps of setup slack
+(``-setup_margin`` on ``repair_timing -hold``), because E6's lane buffer was
+placed on a wire that repair could not see. Repair on the routed database
+reads the whole parasitics of each corner from one source: once a SPEF is
+read, the placement estimates of nets that it does not list are gone, so a
+net that repair makes has no wire at all until the next extraction. We
+found this on the bank's tree-stage database, where reading a SPEF of three
+nets moved the clock arrival of an unlisted macro pin from 278.1 to 201.0
+ps.
+
+The bank's run repeated R4 to the figure. The engine's ECO round inserted
+26 hold buffers and left the lane inputs at +10.2 ps or more in functional
+mode. The flow's own report after the ECO round reads -16.0 ps, on
+``scan_en`` into clock gate test enables, which the flow SDC leaves free and
+the functional mode holds at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R5
+     - E7
+   * - Setup, func, SS (sign-off)
+     - +18.3 ps
+     - +10.5 ps
+   * - Hold, FF (sign-off)
+     - +11.2 ps
+     - +13.4 ps
+   * - Power at TT
+     - 22.6 mW
+     - 13.2 mW
+   * - Route stage, 8 threads, both levels at once
+     - 3,704 s
+     - 3,065 s
+   * - Whole sign-off
+     - PASS
+     - PASS

@@ -264,3 +264,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers; DRC passes
      - 1,902.8 std (sign-off)
      - `top <top_route.rst>`_
+   * - R5
+     - 87b879b, rebuilt from synthesis on a fresh build
+     - ``dir_bank``
+     - whole sign-off: PASS
+     - +18.3 ps at SS (sign-off 0.018286 ns)
+     - 0
+     - +11.2 ps at FF (sign-off)
+     - 0
+     - 0
+     - 1,620.0 std (sign-off)
+     - `partitions <route_partitions.rst>`_
+   * - E7
+     - 87b879b, rebuilt from synthesis on a fresh build
+     - ``inv_engine``
+     - whole sign-off: PASS
+     - +10.5 ps at SS (sign-off 0.010526 ns)
+     - 0
+     - +13.4 ps at FF (sign-off)
+     - 0
+     - 0
+     - 3,487.1 std (sign-off)
+     - `partitions <route_partitions.rst>`_
