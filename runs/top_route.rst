@@ -327,3 +327,43 @@ placement, the macros, the constraints and both corners' slack pass (setup
 The next top run needs the fixed port buffers, a clock estimate for the
 wires over the banks that matches their extraction, and a way to bring the
 bank-row crossings under the slew limit.
+
+Run T6: the tree balanced on extracted wire figures, stopped
+------------------------------------------------------------
+
+T6 rebuilt the top at 87b879b, with the fixed port buffers and a leaf
+balance that read each clock wire across the bank row as a ladder of M7's
+extracted figures (31 ohm/um, 0.18 fF/um) in place of M5's estimate. The
+figures of that estimate are spliced into the placement estimate through a
+SPEF, because a corner takes its parasitics from one source (the partition
+record of runs R5 and E7 has the probe).
+
+The tree stage then found the latest group at 638.6 ps at SS, against 466.5
+in T5, and added 3,029 delay buffers against 458. The clock path to station
+1, in the channel, showed why:
+
+.. code-block:: text
+
+   24.2  261.5 ^ clkbuf_long_4/Y (BUFx16f_ASAP7_75t_L)
+  146.3  407.8 ^ clkbuf_4_12_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+  29.3  437.1 ^ clkbuf_long_1/Y (BUFx16f_ASAP7_75t_L)
+  133.4  570.5 ^ wire2030/Y (BUFx6f_ASAP7_75t_SL)
+  ...
+  28.4  656.0 ^ clkbuf_leaf_85_clk_regs/Y (BUFx8_ASAP7_75t_L)
+
+The tree builder puts its upper levels over the banks, and legalization
+moved one of them into the north strip, so station 1's leaves in the
+channel were clocked across the bank row and back. On M5's estimate that
+detour cost about half as much, which is how T5 came to balance station 2
+100 ps short. T6 was stopped in detailed routing.
+
+The north strip's registers now get a tree of their own. A chain of three
+BUFx16f from the ``clk`` port climbs the east region, where the top owns
+every layer, and enters the strip at its east end, so no clock wire crosses
+the bank row. The chain hangs on the port's net during the build, so that
+the builder makes the strip's tree, and moves back to the port's net after
+it. The builder is told to add no insertion delay: it counted the chain's
+whole tree as one sink's insertion delay and put twelve BUFx12 (290 ps)
+ahead of the register tree to meet it. A scratch tree stage on T6's
+placement then put the latest group at 416.0 ps at SS with 474 delay
+buffers.
