@@ -228,7 +228,10 @@ net across the bank row from a BUFx16f beside its driver, which halves the
 worst slew but does not bring it under the limit. A wire of M7's next legal
 width (0.16 um) stopped the global router and slowed the detailed router
 about sevenfold, so it is not in the flow, and the slew of these nets is
-listed as open.
+listed as open. Most of such a net's capacitance is coupling to the
+crossing nets on the neighbouring M7 tracks (25 to 38 fF against 7 to 8 fF
+to ground in run T7), so keeping the crossing nets a track or two apart is
+the next measure to try.
 
 The clock reaches station 2 on the same kind of wire. The tree's leaf balance
 therefore reads each clock wire across the row with M7's extracted

@@ -367,3 +367,104 @@ whole tree as one sink's insertion delay and put twelve BUFx12 (290 ps)
 ahead of the register tree to meet it. A scratch tree stage on T6's
 placement then put the latest group at 416.0 ps at SS with 474 delay
 buffers.
+
+Run T7: the top with its own north strip tree
+---------------------------------------------
+
+T7 is the top at 6049d04, on the routed views of R5 and E7. It was built in
+a second checkout of the same commit while the first build was busy, and
+its build folder then replaced the first one's; every stage digest matches
+the commit's files.
+
+.. code-block:: text
+
+   cts: 272 north strip clock pins on a tree of their own
+   cts: the north strip's chain moves from clknet_leaf_50_clk to the port's net
+   cts: 8 long clock wires given drivers of their own
+   cts: leaf balance round 0, latest group 416.0 ps at SS, 474 delay buffers
+   cts: 2 balance buffers
+   route: 298 nets cross the bank row, 21 given a BUFx16f
+   eco: 156 pins over their slew limit, 0 register clock pins over 60 ps
+   eco: 334 cells new or resized, 667 nets routed again
+   eco: detailed_route markers 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T5
+     - T7
+   * - Latest leaf group at the tree stage, SS
+     - 466.5 ps
+     - 416.0 ps
+   * - Leaf delay buffers
+     - 458
+     - 476
+   * - Overflow, router markers after route
+     - 0, 0
+     - 0, 0
+   * - Setup after route, SS (flow)
+     - +44.9 ps
+     - +46.5 ps
+   * - Hold after route, FF (flow)
+     - -61.8 ps
+     - +2.6 ps
+   * - Setup and hold after the ECO round (flow)
+     - +41.2 ps, +0.2 ps
+     - +47.7 ps, +11.0 ps
+   * - Top registers' clock arrival at SS, after the ECO round
+     - --
+     - 368.4 to 460.2 ps, mean 419.5 ps
+   * - Standard cells, area
+     - 21,759
+     - 21,552, 2,119.3 um2
+   * - Route stage, ECO stage (8 threads, machine shared)
+     - 1,586 s, 1,261 s
+     - 2,523 s, 2,384 s
+
+The fixed port buffers clear structure, equivalence, both RTL and netlist
+simulations and power. The whole sign-off run is in the table of runs. What
+stays open:
+
+- IR drop on VSS, 27.38% (192 mV) against 2%, in one row: the first row of
+  station 1, just above the engine. All 711 pins over 14 mV sit on that row
+  at y = 41.58 um, over the engine's width, while the average VSS drop is
+  4.6 mV and VDD's worst is 13.7 mV. The core grid stops short of the blocks
+  by the rows' halo, and that row's VSS rail lies on the grid's edge, so it
+  gets no vias from the straps and is fed only from its ends. The grid
+  needs straps that reach over that rail.
+- Port skew, 51.1 ps at SS against 50: station 2's tree now starts at the
+  port and comes out early (``u_fill_s2/data_out[84]`` at 368.4 ps against
+  the mean of 419.5 ps, 38 of 662 port registers over). The leaf balance
+  leaves a group alone within 20 ps of the latest group, on the placement
+  estimate. A smaller window, or a delay buffer at the root of the strip's
+  tree, is the next step.
+- Slew, 147 pins over 320 ps at SS, worst 565 ps. 130 of them end nets that
+  cross the bank row to station 2. The extracted crossing nets explain why
+  even a BUFx16f leaves them over: each has one segment of about 5.4 kohm
+  over the bank and 25 to 38 fF of coupling to the crossing nets on the
+  neighbouring M7 tracks, all of it on the far node, against 7 to 8 fF to
+  ground:
+
+  .. code-block:: text
+
+     *D_NET crossing_net_195 0.0461798
+     6 crossing_net_195:22 crossing_net_195:24 5396.91
+     29 crossing_net_195:24 crossing_net_314:18 0.0163634
+     57 crossing_net_107:34 crossing_net_195:24 0.0163
+
+  The other 17 pins are six BUFx2 and one INVx2 driver pins in the west
+  region (323 to 341 ps), which the ECO round's ``repair_design`` left, and
+  one ``fill_in`` port net.
+- Skew across partition edges (``scripts/clock_skew``): 23 of 748 pairs over
+  40 ps at SS, worst 48.9 ps; all within 40 ps at FF (worst 35.9 ps).
+  Flat timing passes: setup +12.5 ps and hold +3.6 ps in ``func``, +773.3 ps
+  and +11.0 ps in ``shift``.
+
+A trial for the crossing nets rerouted the 298 of them on T7's routed
+database with two of every three M7 tracks over the bank row blocked, so
+that no two crossing nets run on neighbouring tracks (``spread`` trial,
+outside the flow). Its detailed route ended its first pass with 1,906
+markers, most of them on M2 and M3 near the nets' ends, after 20 minutes at
+six threads on a shared machine, and was stopped early in its second pass. It
+decided nothing yet; its extraction was not reached.
