@@ -286,3 +286,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0
      - 3,487.1 std (sign-off)
      - `partitions <route_partitions.rst>`_
+   * - T6
+     - 87b879b
+     - ``banting_dir``
+     - detailed route, stopped (tree zigzag across the bank row)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - `top <top_route.rst>`_
+   * - T7
+     - 6049d04
+     - ``banting_dir``
+     - whole sign-off: OPEN on IR, clocks (port skew), electrical (slew)
+     - +41.5 ps at SS (sign-off 0.041465 ns)
+     - 0
+     - +11.0 ps at FF (sign-off)
+     - 0
+     - 0 router markers; DRC passes
+     - 1,874.1 std (sign-off)
+     - `top <top_route.rst>`_
