@@ -390,11 +390,16 @@ proc build_level_grid {} {
   # The blocks' pins face the channel on M5, and an abstract leaves them
   # reachable only from outside the block. A core M5 strap that ran up to a
   # pin left it no access point (DRT-0073 on three banks' clk), so the core
-  # grid stops short of the blocks' south and north edges, by the rows' own
-  # halo. At 2.16 um the rows next to the blocks kept their rails but lost
-  # their vias, and trial T4 read 67% of drop at the channel's station.
+  # grid stops short of the blocks' south and north edges. At 2.16 um the
+  # rows next to the blocks kept their rails but lost their vias, and trial
+  # T4 read 67% of drop at the channel's station. Stopped at the rows' own
+  # halo, the grid's edge lay on the first row's VSS rail, whose stacked vias
+  # would have crossed it, so that rail had none over the engine's width and
+  # run T7 read 27% VSS drop there. The grid now reaches one row further.
+  set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
+  set grid_halo_y [expr {$::macro_row_halo - $row_height}]
   define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {dir_bank inv_engine} \
-    -orient {R0} -halo [list 0.5 $::macro_row_halo 0.5 $::macro_row_halo]
+    -orient {R0} -halo [list 0.5 $grid_halo_y 0.5 $grid_halo_y]
   add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
   add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
   add_pdn_connect -grid blocks -layers {M7 M8}
@@ -408,8 +413,9 @@ proc build_level_grid {} {
 # banks 2 and 3, and one over the engine's pin. A block's registers are
 # clocked at the arrival on its pin plus its own tree's insertion delay, which
 # the block's final clock report gives. The side that comes out earlier, the
-# top's registers or the blocks' registers, is then delayed by buffers at its
-# root until the two means at SS lie within 10 ps.
+# top's registers on paths to and from the blocks or the blocks' registers,
+# is then delayed by buffers at its root until the two means at SS lie
+# within 10 ps.
 set trunk_step 50.0
 set balance_limit 24
 
@@ -438,12 +444,68 @@ proc clock_buffer {name master x y from} {
   return $net
 }
 
-# Mean latency of the top's registers and of the blocks' registers at SS,
-# in seconds.
-proc clock_means {pins} {
+# The top's registers on paths to and from the blocks' pins, by instance.
+# The top's tree spreads its leaves over about 40 ps, and in run T7 these
+# registers came 29 ps after the mean of all the top's registers, so the
+# blocks are balanced against them alone.
+proc edge_registers {} {
+  set ends {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        set ends [dict merge $ends [registers_behind $net [$iterm isInputSignal] 8]]
+      }
+    }
+  }
+  if {$ends eq {}} {
+    error "cts: no register of the top's own is on a path to or from a block"
+  }
+  puts "cts: [dict size $ends] top registers on paths to and from the blocks"
+  return $ends
+}
+
+# Registers that drive the net through combinational cells, or that it
+# drives, up to a depth in cells.
+proc registers_behind {net upstream depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || $upstream != [$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(DFF|SDF)} [$master getName]]} {
+      dict set found [$inst getName] 1
+    } elseif {$depth > 0} {
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {$next ne "NULL" && [$next getSigType] ni {POWER GROUND CLOCK} && $upstream == [$other isInputSignal]} {
+          set found [dict merge $found [registers_behind $next $upstream [expr {$depth - 1}]]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Mean latency at SS of the top's registers on paths to and from the
+# blocks, and of the blocks' registers, in seconds.
+proc clock_means {pins edge} {
   estimate_clock_balance
   lassign [::clock_arrival::measure clk] name registers means
-  set top [dict get $means slow]
+  set sum 0.0
+  set count 0
+  dict for {pin corners} $registers {
+    if {[dict exists $edge [[[sta::sta_to_db_pin $pin] getInst] getName]]} {
+      set sum [expr {$sum + [dict get $corners slow]}]
+      incr count
+    }
+  }
+  set top [expr {$sum / $count}]
   set sum 0.0
   foreach iterm $pins {
     set inst [$iterm getInst]
@@ -532,9 +594,10 @@ proc place_level_block_clocks {pins} {
   # Buffers go in at the root of whichever side is early: between the port
   # and the register tree's root, or at the trunk's start.
   set added 0
+  set edge [edge_registers]
   while 1 {
-    lassign [clock_means $pins] top blocks
-    puts [format "cts: mean clock latency at SS, top registers %.1f ps, block registers %.1f ps" \
+    lassign [clock_means $pins $edge] top blocks
+    puts [format "cts: mean clock latency at SS, top registers at the blocks %.1f ps, block registers %.1f ps" \
       [expr {$top * 1e12}] [expr {$blocks * 1e12}]]
     set gap [expr {($blocks - $top) * 1e12}]
     if {abs($gap) < 10.0} {
@@ -691,17 +754,54 @@ proc bank_row_limits {} {
 }
 
 # LONG CLOCK WIRE ESTIMATE
-# The long clock wires cross the bank row on M7, which extracts at about 31
-# ohm/um and 0.18 fF/um (run T4), against the 19 ohm/um of M5 that the
-# placement estimate takes for every clock wire. Balanced on that estimate,
-# run T5 clocked station 2 up to 100 ps after the port registers' mean at SS.
-# So the balance reads the placement estimate with each long wire across the
-# row replaced by a ladder of the extracted figures over its vertical run,
-# and of M5's over its horizontal run, half at each end. The estimate goes
-# through SPEF because a corner takes its parasitics from one source.
+# The long clock wires that crossed the bank row in run T4 extracted at about
+# 31 ohm/um and 0.18 fF/um, against the 19 ohm/um of M5 that the placement
+# estimate takes for every clock wire. Balanced on that estimate, run T5
+# clocked station 2 up to 100 ps after the port registers' mean at SS. So the
+# balance reads the placement estimate with each long wire across the row
+# replaced by a ladder of the extracted figures over its vertical run, and of
+# M5's over its horizontal run, half at each end. The estimate goes through
+# SPEF because a corner takes its parasitics from one source.
 set row_wire_resistance 0.031
 set row_wire_capacitance 0.18
 set row_wire_steps 8
+
+# The trunk and the north strip's chain run alone through the channel and
+# the east region, and extracted at 20 ohm/um but only 0.08 fF/um in run T7,
+# half the estimate's capacitance. On the estimate the chain was 33 ps slow
+# and the trunk 23 ps slow against the register trees, so after routing
+# station 2 came 63 ps early at SS and the banks 30 ps early against the top
+# registers that they talk to. Their wires are read as ladders of the
+# extracted figures too.
+set spine_wire_resistance 0.0203
+set spine_wire_capacitance 0.08
+set spine_pattern {^clkbuf_(north_\d+|block_(trunk_\d+|west|east|engine)|balance_blocks_\d+)$}
+
+# A star of uniform ladders, one from the driver to each load, with the pins
+# named as the estimate names them.
+proc spine_wire_ladder {name driver loads} {
+  global spine_wire_resistance spine_wire_capacitance row_wire_steps
+  set total 0.0
+  set caps {}
+  set resistors {}
+  set conn [list "*I $driver O"]
+  set node 0
+  set resistor 0
+  foreach {load length} $loads {
+    lappend conn "*I $load I"
+    set from $driver
+    for {set step 0} {$step < $row_wire_steps} {incr step} {
+      incr node
+      set segment [expr {$length / $row_wire_steps}]
+      set total [expr {$total + $segment * $spine_wire_capacitance}]
+      lappend caps "$node $name:$node [expr {$segment * $spine_wire_capacitance}]"
+      lappend resistors "[incr resistor] $from $name:$node [expr {max($segment * $spine_wire_resistance, 1e-6)}]"
+      set from $name:$node
+    }
+    lappend resistors "[incr resistor] $from $load 1e-6"
+  }
+  return [join [list "*D_NET $name $total" *CONN {*}$conn *CAP {*}$caps *RES {*}$resistors *END] \n]
+}
 
 # The ladder of one net, with its pins named as the estimate names them.
 proc row_wire_ladder {name driver load run rise} {
@@ -751,7 +851,24 @@ proc estimate_clock_balance {} {
       dict set wires [$net getName] [list [expr {abs($load_x - $x) / 1000.0}] [expr {abs($load_y - $y) / 1000.0}]]
     }
   }
-  if {$wires eq {}} {
+  global spine_pattern
+  set spines {}
+  foreach inst [$block getInsts] {
+    if {![regexp $spine_pattern [$inst getName]]} {
+      continue
+    }
+    set driver [$inst findITerm Y]
+    lassign [$driver getAvgXY] found x y
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+      if {$iterm ne $driver} {
+        lassign [$iterm getAvgXY] found load_x load_y
+        lappend loads $iterm [expr {(abs($load_x - $x) + abs($load_y - $y)) / 1000.0}]
+      }
+    }
+    dict set spines [[$driver getNet] getName] $loads
+  }
+  if {$wires eq {} && $spines eq {}} {
     estimate_parasitics -placement
     return
   }
@@ -774,12 +891,36 @@ proc estimate_clock_balance {} {
       set ladder [row_wire_ladder $name $driver $load {*}$length]
       set text [string replace $text $start $end "\n$ladder\n"]
     }
+    dict for {name loads} $spines {
+      set start [string first "\n*D_NET $name " $text]
+      if {$start < 0} {
+        error "cts: $name is missing from the placement estimate"
+      }
+      set end [expr {[string first "\n*END\n" $text $start] + 5}]
+      set estimate [string range $text $start $end]
+      if {![regexp -line {^\*I (\S+) O} $estimate -> driver]} {
+        error "cts: the estimate of $name has no driver"
+      }
+      set estimated {}
+      foreach {match load} [regexp -all -inline -line {^\*I (\S+) I} $estimate] {
+        dict set estimated [string map {\\ {}} $load] $load
+      }
+      set named {}
+      foreach {iterm length} $loads {
+        set pin [[$iterm getInst] getName]:[[$iterm getMTerm] getName]
+        if {![dict exists $estimated $pin]} {
+          error "cts: the estimate of $name has no load $pin"
+        }
+        lappend named [dict get $estimated $pin] $length
+      }
+      set text [string replace $text $start $end "\n[spine_wire_ladder $name $driver $named]\n"]
+    }
     set file [open ${base}_$corner.spef w]
     puts -nonewline $file $text
     close $file
     read_spef -corner $corner ${base}_$corner.spef
   }
-  puts "cts: [dict size $wires] long clock wires across the bank row estimated as extracted"
+  puts "cts: [dict size $wires] long clock wires across the bank row and [dict size $spines] spine wires estimated as extracted"
 }
 
 # LEAVES
@@ -791,8 +932,11 @@ proc estimate_clock_balance {} {
 # gets delay buffers, one for each step of about 20 ps that it lacks: in
 # front of its driver when the driver clocks only registers, else between
 # the driver and those registers alone, so the other clock cells that it
-# drives keep their arrival.
-set leaf_window 20.0
+# drives keep their arrival. A group more than 10 ps early is delayed. With a
+# 20 ps window the leaves spread over 52 ps after routing in run T7, which
+# left both the port skew and the skew across the blocks' edges over their
+# limits.
+set leaf_window 10.0
 set leaf_step 20.0
 set leaf_step_limit 16
 
@@ -1076,4 +1220,50 @@ proc repair_timing {args} {
   if {"-hold" in $args} {
     buffer_level_crossings
   }
+}
+
+# BANK ROW GAPS
+# The gaps between the banks, and between the bank row and the side
+# regions, are a bank gap wide and free on every layer, while over the banks
+# the top has only M7. The global router took those gaps for about 180 of
+# the 300 nets that cross the bank row and packed them on adjacent M3 and M5
+# tracks. In run T7 they extracted at 3.8 to 6.0 kohm with 30 to 40 fF of
+# coupling, and 130 loads saw up to 565 ps of slew, where the crossings on
+# M7 read 2.4 kohm and 18 fF. The gaps therefore keep no capacity under the
+# top layer for the height of the bank row, and the crossings run on M7.
+proc close_bank_row_gaps {} {
+  global bank_gap top_routing_layer
+  set tech [[ord::get_db] getTech]
+  lassign [bank_row_limits] south north
+  set edges {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "dir_bank"} {
+      set box [$inst getBBox]
+      lappend edges [list [expr {[$box xMin] / 1000.0}] [expr {[$box xMax] / 1000.0}]]
+    }
+  }
+  set edges [lsort -real -index 0 $edges]
+  set gaps [list [list [expr {[lindex $edges 0 0] - $bank_gap}] [lindex $edges 0 0]]]
+  for {set index 1} {$index < [llength $edges]} {incr index} {
+    lappend gaps [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
+  }
+  lappend gaps [list [lindex $edges end 1] [expr {[lindex $edges end 1] + $bank_gap}]]
+  set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+  for {set level 2} {$level < $top_level} {incr level} {
+    set layer [[$tech findRoutingLayer $level] getName]
+    foreach gap $gaps {
+      lassign $gap west east
+      set_global_routing_region_adjustment [list $west [expr {$south / 1000.0}] $east [expr {$north / 1000.0}]] \
+        -layer $layer -adjustment 1.0
+    }
+  }
+  puts "route: [llength $gaps] gaps of the bank row closed below $top_routing_layer"
+}
+
+rename global_route stock_global_route
+proc global_route {args} {
+  if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+    close_bank_row_gaps
+  }
+  stock_global_route {*}$args
 }
