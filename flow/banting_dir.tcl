@@ -929,15 +929,17 @@ proc estimate_clock_balance {} {
 # put over the banks, end up in the channel once legalized. That left the
 # north station 100 to 200 ps behind the station in the channel. Each group
 # of registers on one driver that is early against the latest group at SS
-# gets delay buffers, one for each step of about 20 ps that it lacks: in
-# front of its driver when the driver clocks only registers, else between
-# the driver and those registers alone, so the other clock cells that it
-# drives keep their arrival. A group more than 10 ps early is delayed. With a
-# 20 ps window the leaves spread over 52 ps after routing in run T7, which
-# left both the port skew and the skew across the blocks' edges over their
-# limits.
+# gets delay buffers, one for each step that it lacks: in front of its driver
+# when the driver clocks only registers, else between the driver and those
+# registers alone, so the other clock cells that it drives keep their
+# arrival. A group more than 10 ps early is delayed. With a 20 ps window the
+# leaves spread over 52 ps after routing in run T7, which left both the port
+# skew and the skew across the blocks' edges over their limits. A BUFx4 that
+# drives one clock pin adds 25 ps at SS on the estimate (651 of them in run
+# T8), and counted at 20 ps the groups that took five or more came up to
+# 35 ps late.
 set leaf_window 10.0
-set leaf_step 20.0
+set leaf_step 25.0
 set leaf_step_limit 16
 
 # Register clock pins on each driver, with their mean SS arrival in ps.
