@@ -1231,12 +1231,18 @@ proc repair_timing {args} {
 # the 300 nets that cross the bank row and packed them on adjacent M3 and M5
 # tracks. In run T7 they extracted at 3.8 to 6.0 kohm with 30 to 40 fF of
 # coupling, and 130 loads saw up to 565 ps of slew, where the crossings on
-# M7 read 2.4 kohm and 18 fF. The gaps therefore keep no capacity under the
-# top layer for the height of the bank row, and the crossings run on M7.
+# M7 read 2.4 kohm and 18 fF. So the vertical layers under the top layer
+# keep no capacity in the gaps, and the crossings run up on M7. The
+# horizontal layers stay open: with every layer closed, the fill bus's jogs
+# found no room and global routing overflowed 1,808 times on M6 (run T8).
+# The closed part also stops 2.16 um short of the row's edges, so that the
+# routing cells beside the bank pins keep their tracks.
 proc close_bank_row_gaps {} {
-  global bank_gap top_routing_layer
+  global bank_gap top_routing_layer grid_y
   set tech [[ord::get_db] getTech]
   lassign [bank_row_limits] south north
+  set south [expr {$south / 1000.0 + $grid_y}]
+  set north [expr {$north / 1000.0 - $grid_y}]
   set edges {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "dir_bank"} {
@@ -1251,15 +1257,20 @@ proc close_bank_row_gaps {} {
   }
   lappend gaps [list [lindex $edges end 1] [expr {[lindex $edges end 1] + $bank_gap}]]
   set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
+  set closed {}
   for {set level 2} {$level < $top_level} {incr level} {
-    set layer [[$tech findRoutingLayer $level] getName]
+    set layer [$tech findRoutingLayer $level]
+    if {[$layer getDirection] ne "VERTICAL"} {
+      continue
+    }
+    lappend closed [$layer getName]
     foreach gap $gaps {
       lassign $gap west east
-      set_global_routing_region_adjustment [list $west [expr {$south / 1000.0}] $east [expr {$north / 1000.0}]] \
-        -layer $layer -adjustment 1.0
+      set_global_routing_region_adjustment [list $west $south $east $north] \
+        -layer [$layer getName] -adjustment 1.0
     }
   }
-  puts "route: [llength $gaps] gaps of the bank row closed below $top_routing_layer"
+  puts "route: [llength $gaps] gaps of the bank row closed on $closed"
 }
 
 rename global_route stock_global_route
