@@ -1236,7 +1236,10 @@ proc repair_timing {args} {
 # horizontal layers stay open: with every layer closed, the fill bus's jogs
 # found no room and global routing overflowed 1,808 times on M6 (run T8).
 # The closed part also stops 2.16 um short of the row's edges, so that the
-# routing cells beside the bank pins keep their tracks.
+# routing cells beside the bank pins keep their tracks. It reaches a macro
+# halo over each bank's edge, where the bank obstructs those layers anyway:
+# a routing cell that straddled the edge kept its capacity, and in run T9
+# about 60 crossing nets still ran up such cells on M3 and M5.
 proc close_bank_row_gaps {} {
   global bank_gap top_routing_layer grid_y
   set tech [[ord::get_db] getTech]
@@ -1251,11 +1254,12 @@ proc close_bank_row_gaps {} {
     }
   }
   set edges [lsort -real -index 0 $edges]
-  set gaps [list [list [expr {[lindex $edges 0 0] - $bank_gap}] [lindex $edges 0 0]]]
+  set over $::macro_row_halo
+  set gaps [list [list [expr {[lindex $edges 0 0] - $bank_gap}] [expr {[lindex $edges 0 0] + $over}]]]
   for {set index 1} {$index < [llength $edges]} {incr index} {
-    lappend gaps [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
+    lappend gaps [list [expr {[lindex $edges [expr {$index - 1}] 1] - $over}] [expr {[lindex $edges $index 0] + $over}]]
   }
-  lappend gaps [list [lindex $edges end 1] [expr {[lindex $edges end 1] + $bank_gap}]]
+  lappend gaps [list [expr {[lindex $edges end 1] - $over}] [expr {[lindex $edges end 1] + $bank_gap}]]
   set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
   set closed {}
   for {set level 2} {$level < $top_level} {incr level} {
