@@ -308,3 +308,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers; DRC passes
      - 1,874.1 std (sign-off)
      - `top <top_route.rst>`_
+   * - T8
+     - be67afc
+     - ``banting_dir``
+     - global route, stopped (1,808 overflows on M6 in the closed bank-row gaps)
+     - --
+     - --
+     - --
+     - 1,808
+     - --
+     - --
+     - `top <top_route.rst>`_
+   * - T9
+     - 1ca3d92
+     - ``banting_dir``
+     - ECO round, stopped in its detailed route (DRT-1231 on two pins)
+     - +37.3 ps at SS after route (flow)
+     - 0
+     - +1.2 ps at FF after route (flow)
+     - 0
+     - 0 router markers after route
+     - 2,048.3 std after route (flow)
+     - `top <top_route.rst>`_

@@ -468,3 +468,144 @@ outside the flow). Its detailed route ended its first pass with 1,906
 markers, most of them on M2 and M3 near the nets' ends, after 20 minutes at
 six threads on a shared machine, and was stopped early in its second pass. It
 decided nothing yet; its extraction was not reached.
+
+Run T8: grid, crossings and clock estimate, stopped in global route
+-------------------------------------------------------------------
+
+T8 is the top at be67afc, on the routed views of R5 and E7. A reading of T7
+first corrected two causes stated above.
+
+- The slow crossing nets do not run on M7. Of the 300 nets across the bank
+  row in T7, 113 run up on M7, and about 180 run up the 1.7 um gaps between
+  the banks and beside the bank row on M3 or M5, packed on neighbouring
+  tracks. Their median extraction (T7's final SPEF, by layer of the
+  vertical run):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layer of the run
+       - Nets
+       - Resistance
+       - Capacitance
+       - Of it coupling
+     * - M7
+       - 113
+       - 2.4 kohm
+       - 18.3 fF
+       - 1.4 fF
+     * - M5
+       - 70
+       - 3.8 kohm
+       - 44.7 fF
+       - 39.5 fF
+     * - M3
+       - 104
+       - 6.0 kohm
+       - 37.6 fF
+       - 31.1 fF
+
+  The 5.4 kohm segment quoted for T7 is such an M3 run, and so, most
+  likely, were the "M7" figures of T4 that the leaf balance's ladder still
+  uses. The global router sees only M7 over the banks and the whole stack in
+  a gap, so the gaps looked cheap.
+- The VSS rail of station 1's first row lies at y = 41.58 um, the edge of
+  the core grid. Its M5 straps ended at the VSS rail of the second row
+  (y = 42.10 um), because the stacked via onto the first rail would have
+  reached across the grid's edge.
+
+T8 carried five changes to ``flow/banting_dir.tcl``: the grid over the
+blocks' halo stops one row short of the rows' halo, so the first rows' rails
+get their vias (checked on T8's grid: the VSS straps now start at
+y = 41.557 um, and the rail under the banks at y = 50.76 um is reached too);
+the bank-row gaps get no global routing capacity below M7; the trunk's and
+the north chain's wires are estimated as extracted (20 ohm/um, 0.08 fF/um,
+read from T7, where the estimate had 0.17 fF/um); the blocks are balanced
+against the 189 top registers on paths to and from them, not against all of
+the top's registers; and the leaf window is 10 ps.
+
+With every layer closed in the gaps, global routing ended with 1,808
+overflows on M6, all of them horizontal, in tiles of the gaps such as
+``(242.25, 73.53) - (242.82, 74.10)`` where the fill bus's nets jog:
+
+.. code-block:: text
+
+   M6              412546         32061            7.77%             9 /  0 / 1808
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Only the vertical layers (M3 and M5) now close in the gaps, and 2.16 um
+short of the row's edges. A global route of T8's tree database with that
+closure ended with no overflow, and 68,852 of M7's resources in use against
+56,186 with every layer closed.
+
+T8's tree stage also showed the leaf balance's step to be short. A BUFx4
+that drives one clock pin adds about 24 ps at SS on the estimate, not 20
+(25.3 ps and more late, with the 5% derate, over T8's 651 delay buffers).
+On the corrected estimate the leaf groups spread from 401.3 to 451.9 ps,
+and the 20 latest groups were all behind delay buffers, so the chains
+overshot. The step is now 25 ps, which errs short.
+
+Run T9: closed gaps and the corrected clock estimate, stopped in the ECO round
+------------------------------------------------------------------------------
+
+T9 is the top at 1ca3d92, on the routed views of R5 and E7.
+
+.. code-block:: text
+
+   cts: leaf balance round 0, latest group 416.0 ps at SS, 464 delay buffers
+   cts: 189 top registers on paths to and from the blocks
+   cts: mean clock latency at SS, top registers at the blocks 424.3 ps, block registers 415.9 ps
+   cts: 1 balance buffers
+   route: 5 gaps of the bank row closed on M3 M5
+   route: 277 nets cross the bank row, 29 given a BUFx16f
+   eco: 81 pins over their slew limit, 0 register clock pins over 60 ps
+   eco: 406 cells new or resized, 811 nets routed again
+   [ERROR DRT-1231] Pin u_ingress/landing\[18\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_egress/g_bank\[1\].u_queue/g_entry\[0\].stored_response\[9\]$_DFF_P_/SE does not have access point
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the route stage (flow, extracted)
+     - T7
+     - T9
+   * - Overflow, router markers
+     - 0, 0
+     - 0, 0
+   * - Setup at SS, hold at FF
+     - +46.5 ps, +2.6 ps
+     - +37.3 ps, +1.2 ps
+   * - Top registers' clock arrival at SS
+     - 368.8 to 459.8 ps (91.0 ps)
+     - 376.4 to 421.7 ps (45.3 ps)
+   * - Top registers' clock arrival at FF
+     - 221.5 to 284.2 ps (62.7 ps)
+     - 227.7 to 260.1 ps (32.4 ps)
+   * - Pins over the slew limit at the ECO round
+     - 156
+     - 81
+   * - Route stage (8 threads, machine shared)
+     - 2,523 s
+     - 3,209 s
+
+The corrected estimate and the smaller window halved the spread of the
+top's registers after routing. The blocks' mean on the estimate (415.9 ps)
+is the figure that T7's routed blocks showed (411 to 415 ps), where T7's
+tree stage had estimated 451.9 ps.
+
+The ECO round's detailed route stopped in its third pass, when two pins of
+flops that the round had not moved lost their access points (DRT-1231), so
+T9 has no final database and no sign-off run. The error is the router's own;
+the same message is known from incremental routing in other designs. It was
+not seen in T7's ECO round.
+
+Of the crossing nets in T9's routed database, 196 run up on M7 and about
+120 still on M3 or M5. About 60 of those run in routing cells that
+straddle a bank's edge (x near 86, 138, 190 and 241 um): the closure covered
+only the cells wholly inside a gap. The others run up the side regions
+beside the bank row, 25 in the west region and 31 in the east. The closure
+now reaches a macro halo over each bank's edge, where the bank obstructs
+M3 and M5 anyway. A global route of T9's tree database with it ended with
+no overflow, and its guides hold no run on M3 or M5 inside the bank row
+between x = 36.3 and 241.1 um; 83 nets still run up the side regions on M3
+or M5, the side regions' own nets among them.
