@@ -330,3 +330,14 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers after route
      - 2,048.3 std after route (flow)
      - `top <top_route.rst>`_
+   * - T10
+     - 821b9bb
+     - ``banting_dir``
+     - whole sign-off: FAIL on a stale pending row and record figure (both since updated); OPEN on IR (VSS 2.78%) and slew (42 pins)
+     - +64.6 ps at SS (sign-off 0.064554 ns)
+     - 0
+     - +5.1 ps at FF (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 1,841.0 std (sign-off)
+     - `top <top_route.rst>`_

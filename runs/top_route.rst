@@ -609,3 +609,47 @@ M3 and M5 anyway. A global route of T9's tree database with it ended with
 no overflow, and its guides hold no run on M3 or M5 inside the bank row
 between x = 36.3 and 241.1 um; 83 nets still run up the side regions on M3
 or M5, the side regions' own nets among them.
+
+Run T10: the widened gap closure, through sign-off
+--------------------------------------------------
+
+T10 is the top at 821b9bb, built in a second checkout of the same flow and
+copied into the repository's build, where every stage reads up to date. Its
+ECO round routed with 0 markers. The whole sign-off run says SIGNOFF FAIL,
+but only on two records that T7 left: the pending row for port skew, which
+now passes, and the recorded setup slack (0.041465 ns against 0.064554 ns).
+Both are updated; the run was not repeated. DRC, LVS, routing, timing,
+clocks, power and the simulations pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off unless named)
+     - T7
+     - T10
+   * - Setup at SS, hold at FF
+     - +41.5 ps, +11.0 ps
+     - +64.6 ps, +5.1 ps
+   * - Port skew at SS (limit 50 ps)
+     - 51.1 ps
+     - 28.6 ps
+   * - Skew across partition edges at SS (``scripts/clock_skew``, limit 40 ps)
+     - 48.9 ps
+     - 22.6 ps (FF 18.1 ps)
+   * - Flat timing, ``func`` setup and hold
+     - +12.5 ps, +3.6 ps
+     - +12.5 ps, +4.6 ps
+   * - Pins over the slew limit at SS, worst
+     - 147, 565 ps
+     - 42, 666 ps (``u_fill_s1/wire1910/A``)
+   * - IR drop, VSS and VDD (limit 2%)
+     - 27.38%, 1.96%
+     - 2.78%, 1.95%, both at the engine's supply point
+   * - Power at TT, whole slice
+     - 112.8 mW
+     - 112.5 mW
+
+The row of station 1 that dropped 27% is fed now. What remains of IR is the
+engine's own drop read at the top, at the engine's centre, 0.78% over the
+top's share on VSS. The 42 slow pins were not yet located in the layout.
+Scan shift, the cell check and flat timing pass on T10.
