@@ -40,30 +40,30 @@ signoff/LEVEL.toml` at the commit named.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level | bank **PASS**; engine **PASS**; top OPEN (IR, port skew, slew) | R5, E7 at 87b879b; T7 at 6049d04 |
+| Sign-off | SIGNOFF PASS at every level | bank **PASS**; engine **PASS**; top not signed off: IR and slew open, verdict FAIL on two stale records since updated | R5, E7 at 87b879b; T10 at 821b9bb |
 | Core clock, bank | 1.0 GHz at SS, hold at FF | setup +18.3 ps, hold +11.2 ps, routed and extracted | R5 sign-off, 87b879b |
 | Core clock, engine | 1.0 GHz at SS, hold at FF | setup +10.5 ps, hold +13.4 ps | E7 sign-off, 87b879b |
-| Core clock, top | 1.0 GHz at SS, hold at FF | setup +41.5 ps, hold +11.0 ps, routed and extracted | T7 sign-off, 6049d04 |
-| Flat timing | same targets across both levels | setup +12.5 ps, hold +3.6 ps in `func`; +773.3 / +11.0 ps in `shift` | `scripts/flat_timing` on R5, E7, T7 |
-| Clock tree | skew at partition edges 40 ps | **48.9 ps** at SS (23 of 748 pairs over 40), 35.9 ps at FF; port skew at the top **51.1 ps** at SS (limit 50) | `scripts/clock_skew` and sign-off on T7 |
+| Core clock, top | 1.0 GHz at SS, hold at FF | setup +64.6 ps, hold +5.1 ps, routed and extracted | T10 sign-off, 821b9bb |
+| Flat timing | same targets across both levels | setup +12.5 ps, hold +4.6 ps in `func`; +773.9 / +5.3 ps in `shift` | `scripts/flat_timing` on R5, E7, T10 |
+| Clock tree | skew at partition edges 40 ps | 22.6 ps at SS, 18.1 ps at FF; port skew at the top 28.6 ps at SS (limit 50) | `scripts/clock_skew` and sign-off on T10 |
 | Request rate | at least 1.0 per cycle | 1.000 | bench `test=workload`, 02f802c |
 | Acknowledgment rate | at least 8.0 per cycle | 8.000 | bench `test=workload`, 02f802c |
 | Directory hit, port to port | at most 12 cycles | 9 | bench `test=latency`, 02f802c |
 | Last acknowledgment to completion | at most 7 cycles | 6 | bench `test=latency`, 02f802c |
 | Notice standing in for the last acknowledgment | stated: 13 cycles | 13 | bench `test=latency`, 02f802c |
 | Fill bus | exactly 2 cycles | 2 | bench, every run, 02f802c |
-| Coverage | 90% of lines and branches | passes at every level | sign-off of R5, E7, T7 |
+| Coverage | 90% of lines and branches | passes at every level | sign-off of R5, E7, T10 |
 | Mutants | caught, survivors get tests | bank 30 of 30, engine 28 of 30, top 29 of 30, control logic 20 of 20 at each | 02f802c |
 | Cells, synthesized (estimates) | bank 22,000, engine 19,000, top 10,000 | 8,134, 20,642, 6,140 (every flop a scan flop) | S1, R2, E3 |
-| Cells after routing | -- | bank 12,692, engine 26,369, top 21,552 | R5, E7, T7 (flow reports) |
+| Cells after routing | -- | bank 12,692, engine 26,369, top 20,969 | R5, E7, T10 (flow reports) |
 | `OUTSTANDING` | 32 to 128, nearest the estimates | 128 | S1, e64e8f7 |
 | Utilization at floorplan | bank 52%, engine 54% | 51.9%, 53.8% (52.5%, 54.2% with taps); after route 55.3%, 61.7% | `scripts/check_cells` on R5, E7 |
-| SLVT share | at most 32% | bank 3.4%, engine 4.6%, top 1.7% of cells after route | `scripts/check_cells` on R5, E7, T7 |
-| Outline | about 1.2:1, channels at most 12 um | 277.0 x 230.9 um (1.20:1), channel 11.3 um | T7 |
+| SLVT share | at most 32% | bank 3.4%, engine 4.6%, top 1.8% of cells after route | `scripts/check_cells` on R5, E7, T10 |
+| Outline | about 1.2:1, channels at most 12 um | 277.0 x 230.9 um (1.20:1), channel 11.3 um | T10 |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; floorplan check passes at the partitions | R2, E3, T3 |
-| Scan chains | about 1,000 flops, one domain each | bank 1,054 and 1,053; engine 4 x 852; top 2 x 1,071 on `clk`, 38 on `ring_clk`; shift simulation passes at every level | `scripts/scan_shift` on R5, E7, T7 |
-| Static IR drop | at most 3% (partitions 1%, top 2%) | bank 0.23%, engine 0.66%; top VDD 1.96%, **VSS 27.38%** in one row of station 1 | R5, E7, T7 |
-| Power at TT | -- | bank 22.6 mW, engine 13.2 mW, whole slice 112.8 mW (top sign-off) | R5, E7, T7 |
+| Scan chains | about 1,000 flops, one domain each | bank 1,054 and 1,053; engine 4 x 852; top 2 x 1,071 on `clk`, 38 on `ring_clk`; shift simulation passes at every level | `scripts/scan_shift` on R5, E7, T10 |
+| Static IR drop | at most 3% (partitions 1%, top 2%) | bank 0.23%, engine 0.66%; top VDD 1.95%, **VSS 2.78%** at the engine's supply point | R5, E7, T10 |
+| Power at TT | -- | bank 22.6 mW, engine 13.2 mW, whole slice 112.5 mW (top sign-off) | R5, E7, T10 |
 | Reset, four-state | no control output unknown after reset | 13,068 samples of 23 control outputs pass | `scripts/four_state`, 02f802c |
 
 ## RTL freeze
