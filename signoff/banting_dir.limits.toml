@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 12300
 
 [limits]
 ir_drop_pct = 2.0
@@ -118,3 +118,8 @@ max = 7
 figure = "bench_fill_latency"
 min = 2
 max = 2
+
+# Outline frozen with the RTL: about 277 x 231 um, 1.2:1
+[[goal]]
+figure = "die_area_um2"
+max = 63951

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 16300
 
 [limits]
 ir_drop_pct = 1.0
@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.030]
 name = ["*"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen with the RTL: about 49.8 x 170.4 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 8480

@@ -28,3 +28,8 @@ uncertainty_ns = [0.010, 0.030]
 name = ["*"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline frozen with the RTL: about 168.8 x 38.3 um at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6470
