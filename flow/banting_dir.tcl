@@ -10,7 +10,13 @@ set bank_height [expr {[$bank_master getHeight] / 1000.0}]
 set engine_width [expr {[$engine_master getWidth] / 1000.0}]
 set engine_height [expr {[$engine_master getHeight] / 1000.0}]
 
-set bank_gap 1.728
+# Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which every
+# site, row and routing track of M1 to M5 divides, so the blocks' pins stay
+# on the top's tracks.
+set grid_x 1.728
+set grid_y 2.16
+
+set bank_gap $grid_x
 set channel 10.8
 set north_strip 5.4
 set core_margin_x 1.08
@@ -18,18 +24,66 @@ set core_margin_y 1.08
 set macro_row_halo 1.08
 set aspect 1.2
 
-# Block origins lie on a grid of 1.728 um in x and 2.16 um in y, which every
-# site, row and routing track of M1 to M5 divides, so the blocks' pins stay
-# on the top's tracks.
-set grid_x 1.728
-set grid_y 2.16
-
 # Each bank's origin must stay on that grid too, so the pitch of the bank
 # row is rounded up to it. With a pitch of bank width plus gap (51.03 um),
 # banks 1 to 3 stood off the M5 tracks and their clk pins had no access
 # point (DRT-0073).
 set bank_pitch [expr {ceil(($bank_width + $bank_gap) / $grid_x) * $grid_x}]
 set bank_row_width [expr {3 * $bank_pitch + $bank_width}]
+
+# M7 STRAPS
+# The fill bus crosses the engine, the channel, the banks and the north
+# strip on M7, and each of those areas has its own grid. The straps stand at
+# one phase in all of them: the pitch divides the bank pitch, and every
+# offset counts from bank 0's west edge. A track that the straps leave free
+# is then free from the south edge to the north edge, and the track plan of
+# the fill bus uses only such tracks.
+set m7_strap_width 0.544
+set m7_strap_spacing 0.64
+set m7_strap_offset 2.0 ;# first strap's centre from bank 0's west edge
+set m7_strap_pitch [format %.3f [expr {$bank_pitch / round($bank_pitch / 10.8)}]]
+
+# A signal track keeps its half width, the 0.072 um spacing to wide metal
+# and half a track more from either strap of a pair.
+set m7_strap_keep 0.12
+
+proc m7_strap_origin {} {
+  set bank [[ord::get_db_block] findInst u_bank0]
+  if {$bank eq "NULL"} {
+    error "floorplan: u_bank0 not found"
+  }
+  return [expr {[[$bank getBBox] xMin] + round($::m7_strap_offset * 1000)}]
+}
+
+# The power grid also puts a strap pair in each gap between two banks, at
+# its own place, so no track over a gap counts as free.
+proc m7_track_free {x origin} {
+  global m7_strap_width m7_strap_spacing m7_strap_pitch m7_strap_keep
+  if {![info exists ::bank_gap_spans]} {
+    set edges {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq "dir_bank"} {
+        lappend edges [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+      }
+    }
+    set edges [lsort -integer -index 0 $edges]
+    set ::bank_gap_spans {}
+    for {set index 1} {$index < [llength $edges]} {incr index} {
+      lappend ::bank_gap_spans [list [lindex $edges [expr {$index - 1}] 1] [lindex $edges $index 0]]
+    }
+  }
+  set keep [expr {round($m7_strap_keep * 1000)}]
+  foreach span $::bank_gap_spans {
+    if {$x > [lindex $span 0] - $keep && $x < [lindex $span 1] + $keep} {
+      return 0
+    }
+  }
+  set pitch [expr {round($m7_strap_pitch * 1000)}]
+  set low [expr {round(1000 * (-$m7_strap_width / 2 - $m7_strap_keep))}]
+  set high [expr {round(1000 * ($m7_strap_spacing + 1.5 * $m7_strap_width + $m7_strap_keep))}]
+  set phase [expr {($x - $origin) % $pitch}]
+  return [expr {$phase > $high && $phase < $pitch + $low}]
+}
 set core_height [expr {$engine_height + $channel + $bank_height + $north_strip + 2.16}]
 set die_height_estimate [expr {$core_height + 2 * $core_margin_y}]
 set side_width [expr {($aspect * $die_height_estimate - 2 * $core_margin_x - $bank_row_width) / 2}]
@@ -235,16 +289,15 @@ proc place_level_regions {} {
 
 # FILL STATIONS
 # Over the engine and the banks only M7, which is vertical, is free to the
-# top, so each fill bit must run straight up from its pin. Left to the
-# placer, station 1's flops stood anywhere in the channel and the fill_in
-# nets jogged sideways south of the engine, where global routing overflowed
-# 3,382 times. Each station's flop for bit i now stands above or below the
-# pin of bit i, even bits in the first row of the station's fence and odd
-# bits two rows up, and is held there. Global routing still overflowed
-# 3,272 times where a flop's pin and its port fell in different routing
-# tiles, so each fill_in pin then moves onto the track over its flop's D
-# pin, and station 2's flops stand with their D pins over station 1's
-# outputs. The procedure returns the x of each flop's output pin in dbu.
+# top, so each fill bit runs straight up on M7 tracks that the straps leave
+# free and no other bit uses. Station 1's flop for bit i stands over the pin
+# of bit i, with its D and QN pins on such tracks, and fill_in[i] moves onto
+# the D pin's track. Station 2's flop stands with its D pin on the track of
+# station 1's QN pin, and fill_out[i] moves onto the free track nearest its
+# own QN pin. A quarter of the bits stand in each of four rows, every other
+# row from the fence's bottom, so that a flop has room to step off a strap;
+# a flop that finds no room there takes one of the rows between.
+# The procedure returns the track of each flop's QN pin in dbu.
 proc place_station {station port bottom west east {anchors {}}} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -278,92 +331,116 @@ proc place_station {station port bottom west east {anchors {}}} {
     }
   }
 
-  # Bits in order, each row packed from the west, so a flop that the
-  # fence's edge pushes aside moves its neighbours only as far as needed.
-  set row_end {}
+  set m7 [[[ord::get_db] getTech] findLayer M7]
+  lassign [[$block findTrackGrid $m7] getGridPatternX 0] origin count step
+  set strap_origin [m7_strap_origin]
+  if {[dict size $anchors] == 0} {
+    set ::fill_tracks {}
+  }
+
+  set outputs {}
   foreach entry [lsort -integer -index 0 $flops] {
     lassign $entry bit inst
-    set width [[$inst getMaster] getWidth]
-    set data [[[$inst getMaster] findMTerm D] getBBox]
-    set data_offset [expr {([$data xMin] + [$data xMax]) / 2}]
-    if {[dict exists $anchors $bit]} {
-      set center [expr {[dict get $anchors $bit] - $data_offset + $width / 2}]
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set data_box [[$master findMTerm D] getBBox]
+    set data_offset [expr {([$data_box xMin] + [$data_box xMax]) / 2}]
+    set output_box [[$master findMTerm QN] getBBox]
+    set output_offset [expr {([$output_box xMin] + [$output_box xMax]) / 2}]
+    if {[dict size $anchors] > 0} {
+      set wanted [expr {[dict get $anchors $bit] - $data_offset}]
     } else {
       set box [[$block findBTerm "$port\[$bit\]"] getBBox]
-      set center [expr {([$box xMin] + [$box xMax]) / 2}]
+      set wanted [expr {([$box xMin] + [$box xMax]) / 2 - $width / 2}]
     }
-    set level [lindex $levels [expr {2 * ($bit % 2)}]]
+
     set found 0
-    foreach candidate $rows {
-      lassign $candidate y row
-      if {$y != $level} {
-        continue
-      }
-      set row_box [$row getBBox]
-      set site [[$row getSite] getWidth]
-      set low [expr {max([$row_box xMin], round($west * $dbu))}]
-      if {[dict exists $row_end $level]} {
-        set low [expr {max($low, [dict get $row_end $level])}]
-      }
-      set high [expr {min([$row_box xMax], round($east * $dbu)) - $width}]
-      set wanted [expr {max($center - $width / 2, $low)}]
-      set x [expr {[$row_box xMin] + int(ceil(($wanted - [$row_box xMin]) / double($site))) * $site}]
-      if {[dict exists $taken $level]} {
-        foreach span [lsort -integer -index 0 [dict get $taken $level]] {
-          lassign $span span_low span_high
-          if {$x < $span_high && $x + $width > $span_low} {
-            set x [expr {[$row_box xMin] + int(ceil(($span_high - [$row_box xMin]) / double($site))) * $site}]
+    foreach row_step {0 1 2 3 4 5 6 7} {
+      set level [lindex $levels [expr {2 * (($bit + $row_step) % 4) + $row_step / 4}]]
+      foreach candidate $rows {
+        lassign $candidate y row
+        if {$y != $level} {
+          continue
+        }
+        set row_box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set low [expr {max([$row_box xMin], round($west * $dbu))}]
+        set high [expr {min([$row_box xMax], round($east * $dbu)) - $width}]
+        set nearest [expr {[$row_box xMin] + round(($wanted - [$row_box xMin]) / double($site)) * $site}]
+        for {set offset 0} {$offset <= 120} {incr offset} {
+          set x [expr {$nearest + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $site}]
+          if {$x < $low || $x > $high} {
+            continue
           }
+          set clear 1
+          if {[dict exists $taken $level]} {
+            foreach span [dict get $taken $level] {
+              lassign $span span_low span_high
+              if {$x < $span_high && $x + $width > $span_low} {
+                set clear 0
+                break
+              }
+            }
+          }
+          if {!$clear} {
+            continue
+          }
+          set data_track [expr {$origin + round(($x + $data_offset - $origin) / double($step)) * $step}]
+          set output_track [expr {$origin + round(($x + $output_offset - $origin) / double($step)) * $step}]
+          if {[dict size $anchors] > 0} {
+            if {$data_track != [dict get $anchors $bit]} {
+              continue
+            }
+          } elseif {$data_track == $output_track
+                    || [dict exists $::fill_tracks $data_track] || [dict exists $::fill_tracks $output_track]
+                    || ![m7_track_free $data_track $strap_origin] || ![m7_track_free $output_track $strap_origin]} {
+            continue
+          }
+          $inst setOrient [$row getOrient]
+          $inst setLocation $x $y
+          $inst setPlacementStatus FIRM
+          dict lappend taken $level [list $x [expr {$x + $width}]]
+          set found 1
+          break
+        }
+        if {$found} {
+          break
         }
       }
-      if {$x <= $high} {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        dict set row_end $level [expr {$x + $width}]
-        set found 1
+      if {$found} {
         break
       }
     }
     if {!$found} {
-      error "floorplan: no room for $station bit $bit at [expr {$center / double($dbu)}] um"
+      error "floorplan: no room for $station bit $bit at [expr {$wanted / double($dbu)}] um"
     }
-  }
 
-  # Ports onto their flops' tracks, and the output pins for the next station.
-  set m7 [[[ord::get_db] getTech] findLayer M7]
-  set grid [$block findTrackGrid $m7]
-  lassign [$grid getGridPatternX 0] origin count step
-  # Where a tap pushed a flop aside, two bits' D pins can fall on one
-  # track, and the global router refuses two pins in one place (GRT-0080).
-  # The later bit then takes the nearest free track.
-  set outputs {}
-  set used {}
-  foreach entry $flops {
-    lassign $entry bit inst
-    set data [[$inst findITerm D] getBBox]
-    set output [[$inst findITerm QN] getBBox]
-    dict set outputs $bit [expr {([$output xMin] + [$output xMax]) / 2}]
+    # Station 2's output takes the nearest free track.
     if {[dict size $anchors] > 0} {
-      continue
+      set center [expr {$x + $output_offset}]
+      set nearest [expr {$origin + round(($center - $origin) / double($step)) * $step}]
+      set output_track $nearest
+      for {set offset 1} {[dict exists $::fill_tracks $output_track] || ![m7_track_free $output_track $strap_origin]} {incr offset} {
+        set output_track [expr {$nearest + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $step}]
+      }
+      set pin_track $output_track
+    } else {
+      dict set ::fill_tracks $data_track $bit
+      set pin_track $data_track
     }
-    set center [expr {([$data xMin] + [$data xMax]) / 2}]
-    set nearest [expr {$origin + round(($center - $origin) / double($step)) * $step}]
-    set track $nearest
-    for {set offset 1} {[dict exists $used $track]} {incr offset} {
-      set track [expr {$nearest + ($offset % 2 ? 1 : -1) * (($offset + 1) / 2) * $step}]
-    }
-    dict set used $track $bit
+    dict set ::fill_tracks $output_track $bit
+    dict set outputs $bit $output_track
+
     set bterm [$block findBTerm "$port\[$bit\]"]
     set pin [lindex [$bterm getBPins] 0]
     set box [lindex [$pin getBoxes] 0]
     set half [expr {([$box xMax] - [$box xMin]) / 2}]
-    set low [$box yMin]
-    set high [$box yMax]
+    set pin_low [$box yMin]
+    set pin_high [$box yMax]
     odb::dbBox_destroy $box
-    odb::dbBox_create $pin $m7 [expr {$track - $half}] $low [expr {$track + $half}] $high
+    odb::dbBox_create $pin $m7 [expr {$pin_track - $half}] $pin_low [expr {$pin_track + $half}] $pin_high
   }
-  puts "floorplan: $station placed bit by bit above its pins"
+  puts "floorplan: $station placed bit by bit on the fill bus's tracks"
   return $outputs
 }
 
@@ -372,16 +449,20 @@ proc place_station {station port bottom west east {anchors {}}} {
 # that cross the blocks' M6 supply pins, and the M8 and M9 mesh under the
 # bumps. The cut pitches keep the stacked vias within the deck's spacing.
 # M8 and M9 carry no signal, and at 0.4 ohm a square they are no thicker
-# than M7, so their straps stand 10 um apart. At 25 um, the engine's ground
-# current ran 5 to 40 um up the few M9 straps to the nearest VSS pads, and
-# run T10 read 2.78% of VSS drop at the engine against 2%.
+# than M7, so their straps stand 10 um apart. At 25 um the engine's ground
+# current ran up to 40 um along the few M9 straps to the nearest VSS pads,
+# and the drop there exceeded the top's 2%.
 proc build_level_grid {} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+  set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / 1000.0}]
+  set origin [expr {[m7_strap_origin] / 1000.0}]
+  set core_offset [strap_offset $origin $core_x]
+  add_pdn_stripe -grid core -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
+    -pitch $::m7_strap_pitch -offset $core_offset
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
   add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 5.0
   add_pdn_connect -grid core -layers {M1 M2}
@@ -394,19 +475,31 @@ proc build_level_grid {} {
   # The blocks' pins face the channel on M5, and an abstract leaves them
   # reachable only from outside the block. A core M5 strap that ran up to a
   # pin left it no access point (DRT-0073 on three banks' clk), so the core
-  # grid stops short of the blocks' south and north edges. At 2.16 um the
-  # rows next to the blocks kept their rails but lost their vias, and trial
-  # T4 read 67% of drop at the channel's station. Stopped at the rows' own
-  # halo, the grid's edge lay on the first row's VSS rail, whose stacked vias
-  # would have crossed it, so that rail had none over the engine's width and
-  # run T7 read 27% VSS drop there. The grid now reaches one row further.
+  # grid stops short of the blocks' south and north edges. It reaches one
+  # row past the rows' halo, because a grid edge on the first row's VSS rail
+  # leaves that rail without stacked vias over the engine's width.
   set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
   set grid_halo_y [expr {$::macro_row_halo - $row_height}]
-  define_pdn_grid -name blocks -voltage_domains CORE -macro -cells {dir_bank inv_engine} \
-    -orient {R0} -halo [list 0.5 $grid_halo_y 0.5 $grid_halo_y]
-  add_pdn_stripe -grid blocks -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
-  add_pdn_connect -grid blocks -layers {M6 M7} -cut_pitch {0.34 0.08}
-  add_pdn_connect -grid blocks -layers {M7 M8}
+  set engine_x [expr {[[[[ord::get_db_block] findInst u_engine] getBBox] xMin] / 1000.0}]
+  foreach {name cell offset} [list banks dir_bank $::m7_strap_offset engine inv_engine [strap_offset $origin $engine_x]] {
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $cell \
+      -orient {R0} -halo [list 0.5 $grid_halo_y 0.5 $grid_halo_y]
+    add_pdn_stripe -grid $name -layer M7 -width $::m7_strap_width -spacing $::m7_strap_spacing \
+      -pitch $::m7_strap_pitch -offset $offset
+    add_pdn_connect -grid $name -layers {M6 M7} -cut_pitch {0.34 0.08}
+    add_pdn_connect -grid $name -layers {M7 M8}
+  }
+  puts [format "pdn: M7 straps every %.3f um, offsets core %.3f, banks %.3f, engine %.3f um" \
+    $::m7_strap_pitch $core_offset $::m7_strap_offset [strap_offset $origin $engine_x]]
+}
+
+# Offset from an area's west edge that puts a strap at the common phase.
+proc strap_offset {origin west} {
+  set offset [expr {fmod($origin - $west, $::m7_strap_pitch)}]
+  if {$offset < 0} {
+    set offset [expr {$offset + $::m7_strap_pitch}]
+  }
+  return [format %.3f $offset]
 }
 
 # CLOCK TREE
@@ -449,9 +542,9 @@ proc clock_buffer {name master x y from} {
 }
 
 # The top's registers on paths to and from the blocks' pins, by instance.
-# The top's tree spreads its leaves over about 40 ps, and in run T7 these
-# registers came 29 ps after the mean of all the top's registers, so the
-# blocks are balanced against them alone.
+# The top's tree spreads its leaves over about 40 ps, and these registers
+# come about 30 ps after the mean of all the top's registers, so the blocks
+# are balanced against them alone.
 proc edge_registers {} {
   set ends {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -632,14 +725,141 @@ proc place_level_block_clocks {pins} {
     incr added
   }
   puts "cts: $added balance buffers"
+  order_level_scan_chains
+}
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# Stitched by location before the tree, a chain steps between registers on
+# different leaves (gated branches, delayed leaf groups) and across the bank
+# row, and where the next register is clocked later its shift path needs
+# hold buffers. Once the tree is built, each chain of clk is stitched again
+# area by area (west region, channel, north strip, east region, in the order
+# in which the chain first reached them), and inside an area leaf by leaf in
+# falling order of mean clock arrival at FF, so that a step between leaves
+# goes to a register clocked no later than the one before it. A chain's
+# first and last flops keep their ports, and the order by location stays
+# inside a leaf.
+proc scan_area {inst bounds} {
+  lassign $bounds west east north
+  lassign [$inst getLocation] x y
+  if {$x < round($west * 1000)} {
+    return west
+  } elseif {$x >= round($east * 1000)} {
+    return east
+  } elseif {$y >= $north} {
+    return north
+  }
+  return channel
+}
+
+proc scan_successor {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[string match BUF* $master]} {
+      set next [scan_successor [[$inst findITerm Y] getNet]]
+      if {$next ne ""} {
+        return $next
+      }
+    }
+  }
+  return ""
+}
+
+proc order_level_scan_chains {} {
+  global level_dir
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  lassign [::clock_arrival::measure clk] name registers means
+  set arrival {}
+  dict for {pin corners} $registers {
+    dict set arrival [[sta::sta_to_db_pin $pin] getInst] [dict get $corners fast]
+  }
+
+  lassign [bank_row_span] west east
+  lassign [bank_row_limits] south north
+  set bounds [list $west $east $north]
+
+  set report [open $level_dir/reports/scan_chains.txt]
+  set lines [split [string trim [read $report]] \n]
+  close $report
+  foreach line $lines {
+    # Instance names carry backslashes, so the line is split, not read as a list.
+    lassign [split $line " "] input output clock length first_name last_name
+    if {$clock ne "clk"} {
+      continue
+    }
+    set first [$block findInst $first_name]
+    set last [$block findInst $last_name]
+    if {$first eq "NULL" || $last eq "NULL"} {
+      error "cts: chain $input ends $first_name and $last_name not found"
+    }
+    set chain [list $first]
+    set inst $first
+    while {$inst ne $last} {
+      set inst [scan_successor [[$inst findITerm QN] getNet]]
+      if {$inst eq "" || [llength $chain] > $length} {
+        error "cts: chain $input broken after [llength $chain] flops"
+      }
+      lappend chain $inst
+    }
+    if {[llength $chain] != $length} {
+      error "cts: chain $input holds [llength $chain] flops, $length stitched"
+    }
+
+    # Areas in the chain's order, leaves inside each by falling arrival.
+    set areas {}
+    set leaves {}
+    foreach inst [lrange $chain 1 end-1] {
+      set area [scan_area $inst $bounds]
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend areas $area $leaf
+      dict lappend leaves [list $area $leaf] $inst
+    }
+    set order [list $first]
+    set steps 0
+    dict for {area names} $areas {
+      set ranked {}
+      foreach leaf [lsort -unique $names] {
+        set members [dict get $leaves [list $area $leaf]]
+        set sum 0.0
+        foreach inst $members {
+          set sum [expr {$sum + [dict get $arrival $inst]}]
+        }
+        lappend ranked [list $leaf [expr {$sum / [llength $members]}]]
+      }
+      foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        lappend order {*}[dict get $leaves [list $area [lindex $entry 0]]]
+        incr steps
+      }
+    }
+    lappend order $last
+
+    # Each SI pin moves to the QN net of the flop before it.
+    set previous [[$first findITerm QN] getNet]
+    foreach inst [lrange $order 1 end] {
+      set pin [$inst findITerm SI]
+      $pin disconnect
+      $pin connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    puts "cts: chain $input stitched again over [dict size $areas] areas and $steps leaves"
+  }
+  remove_unloaded_ties
 }
 
 # NORTH STRIP CLOCK
 # Built as one tree, the clock zigzagged across the bank row: the builder put
 # upper levels over the banks, legalization moved some of them to the north
 # strip, and their children in the channel then sat behind two wires of
-# 175 um of M7. In run T6 that put station 1's leaves 638 ps after the port
-# at SS. So the north strip's registers get a tree of their own, fed from
+# 175 um of M7, which put station 1's leaves over 600 ps after the port at
+# SS. So the north strip's registers get a tree of their own, fed from
 # the clk port through a chain of BUFx16f that climbs the east region, where
 # the top owns every layer, and enters the strip at its east end. The chain
 # stands on the port's net during the build, so that the builder makes the
@@ -692,10 +912,10 @@ proc clock_tree_synthesis {args} {
 # LONG CLOCK WIRES
 # The north station's leaf buffers hang on nets in the channel together with
 # channel loads, and reach the north strip through the gaps between the banks.
-# In trial T4 one such net ran 334 um, against about 250 on the placement
-# estimate, and its north leaf came 197 ps after its driver at FF, so the
-# north station was clocked up to 150 ps after the rest and held 760 hold
-# misses. Every clock load farther than long_clock_wire from its driver gets
+# Such a net can run a third longer than the placement estimate, and its
+# north leaf then comes about 200 ps after its driver at FF, so that the
+# north station is clocked late and holds hundreds of hold misses. Every
+# clock load farther than long_clock_wire from its driver gets
 # a strong driver of its own beside that driver, so the long wire is a net
 # of two pins, driven hard and estimated about as it is routed.
 set long_clock_wire 100.0
@@ -758,10 +978,10 @@ proc bank_row_limits {} {
 }
 
 # LONG CLOCK WIRE ESTIMATE
-# The long clock wires that crossed the bank row in run T4 extracted at about
-# 31 ohm/um and 0.18 fF/um, against the 19 ohm/um of M5 that the placement
-# estimate takes for every clock wire. Balanced on that estimate, run T5
-# clocked station 2 up to 100 ps after the port registers' mean at SS. So the
+# The long clock wires that cross the bank row extract at about 31 ohm/um
+# and 0.18 fF/um, against the 19 ohm/um of M5 that the placement estimate
+# takes for every clock wire, and balanced on that estimate station 2 was
+# clocked up to 100 ps after the port registers' mean at SS. So the
 # balance reads the placement estimate with each long wire across the row
 # replaced by a ladder of the extracted figures over its vertical run, and of
 # M5's over its horizontal run, half at each end. The estimate goes through
@@ -771,11 +991,11 @@ set row_wire_capacitance 0.18
 set row_wire_steps 8
 
 # The trunk and the north strip's chain run alone through the channel and
-# the east region, and extracted at 20 ohm/um but only 0.08 fF/um in run T7,
-# half the estimate's capacitance. On the estimate the chain was 33 ps slow
-# and the trunk 23 ps slow against the register trees, so after routing
-# station 2 came 63 ps early at SS and the banks 30 ps early against the top
-# registers that they talk to. Their wires are read as ladders of the
+# the east region, and extract at 20 ohm/um but only 0.08 fF/um, half the
+# estimate's capacitance. On the estimate the chain reads about 30 ps slow
+# and the trunk about 20 ps slow against the register trees, so after
+# routing station 2 and the banks came early against the registers that they
+# talk to. Their wires are read as ladders of the
 # extracted figures too.
 set spine_wire_resistance 0.0203
 set spine_wire_capacitance 0.08
@@ -936,12 +1156,11 @@ proc estimate_clock_balance {} {
 # gets delay buffers, one for each step that it lacks: in front of its driver
 # when the driver clocks only registers, else between the driver and those
 # registers alone, so the other clock cells that it drives keep their
-# arrival. A group more than 10 ps early is delayed. With a 20 ps window the
-# leaves spread over 52 ps after routing in run T7, which left both the port
-# skew and the skew across the blocks' edges over their limits. A BUFx4 that
-# drives one clock pin adds 25 ps at SS on the estimate (651 of them in run
-# T8), and counted at 20 ps the groups that took five or more came up to
-# 35 ps late.
+# arrival. A group more than 10 ps early is delayed, because a 20 ps window
+# let the leaves spread over 50 ps after routing, beyond the port skew and
+# partition-edge skew limits. A BUFx4 that drives one clock pin adds 25 ps
+# at SS on the estimate; counted at 20 ps, groups that took five or more
+# came up to 35 ps late.
 set leaf_window 10.0
 set leaf_step 25.0
 set leaf_step_limit 16
@@ -1233,19 +1452,25 @@ proc repair_timing {args} {
 # regions, are a bank gap wide and free on every layer, while over the banks
 # the top has only M7. The global router took those gaps for about 180 of
 # the 300 nets that cross the bank row and packed them on adjacent M3 and M5
-# tracks. In run T7 they extracted at 3.8 to 6.0 kohm with 30 to 40 fF of
-# coupling, and 130 loads saw up to 565 ps of slew, where the crossings on
-# M7 read 2.4 kohm and 18 fF. So the vertical layers under the top layer
-# keep no capacity in the gaps, and the crossings run up on M7. The
-# horizontal layers stay open: with every layer closed, the fill bus's jogs
-# found no room and global routing overflowed 1,808 times on M6 (run T8).
-# The closed part also stops 2.16 um short of the row's edges, so that the
-# routing cells beside the bank pins keep their tracks. It reaches a macro
-# halo over each bank's edge, where the bank obstructs those layers anyway:
-# a routing cell that straddled the edge kept its capacity, and in run T9
-# about 60 crossing nets still ran up such cells on M3 and M5.
+# tracks, where they extracted at 4 to 6 kohm with 30 to 40 fF of coupling
+# and over 500 ps of slew, against 2.4 kohm and 18 fF on M7. So the vertical
+# layers under the top layer keep no capacity in the gaps, and the crossings
+# run up on M7. The horizontal layers stay open, because with every layer
+# closed global routing overflowed on M6. The closed part stops 2.16 um
+# short of the row's edges, so that the routing cells beside the bank pins
+# keep their tracks, and reaches a macro halo over each bank's edge, so that
+# a routing cell that straddles the edge keeps no capacity either. Beside the
+# row the closed strip is side_strip wide, because crossings at the row's
+# ends otherwise climbed just past a closure a bank gap wide.
+#
+# M7 keeps its whole capacity. A routing cell is 0.57 um wide, about nine
+# M7 tracks, and with the stock 20% reduction and the straps' share the
+# global router sent about half the fill crossings round the row's ends on
+# M3 and M5, although their own tracks were free.
+set side_strip [expr {3 * $grid_x}]
 proc close_bank_row_gaps {} {
-  global bank_gap top_routing_layer grid_y
+  global bank_gap side_strip top_routing_layer grid_y
+  set_global_routing_layer_adjustment $top_routing_layer 0.0
   set tech [[ord::get_db] getTech]
   lassign [bank_row_limits] south north
   set south [expr {$south / 1000.0 + $grid_y}]
@@ -1259,11 +1484,11 @@ proc close_bank_row_gaps {} {
   }
   set edges [lsort -real -index 0 $edges]
   set over $::macro_row_halo
-  set gaps [list [list [expr {[lindex $edges 0 0] - $bank_gap}] [expr {[lindex $edges 0 0] + $over}]]]
+  set gaps [list [list [expr {[lindex $edges 0 0] - $side_strip}] [expr {[lindex $edges 0 0] + $over}]]]
   for {set index 1} {$index < [llength $edges]} {incr index} {
     lappend gaps [list [expr {[lindex $edges [expr {$index - 1}] 1] - $over}] [expr {[lindex $edges $index 0] + $over}]]
   }
-  lappend gaps [list [expr {[lindex $edges end 1] - $over}] [expr {[lindex $edges end 1] + $bank_gap}]]
+  lappend gaps [list [expr {[lindex $edges end 1] - $over}] [expr {[lindex $edges end 1] + $side_strip}]]
   set top_level [[$tech findLayer $top_routing_layer] getRoutingLevel]
   set closed {}
   for {set level 2} {$level < $top_level} {incr level} {

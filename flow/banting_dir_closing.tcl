@@ -3,8 +3,8 @@ source flow/$level.tcl
 
 # Each pass runs in a session of its own, the first on the ECO round's
 # database and every later one on the pass before. Extraction drops the
-# router's patches from the database in memory, so with the passes in one
-# session the last one wrote 10,312 M2 min-area markers (run T12).
+# router's patches from the database in memory, so each pass writes its
+# database before it extracts.
 set pass $::env(CLOSING_PASS)
 set input [expr {$pass == 1 ? "6_eco" : "6_closing"}]
 read_db $level_dir/$input.odb
@@ -174,22 +174,115 @@ proc placeable {x y} {
   return 0
 }
 
+# CROSSING CENSUS
+# Every net with pins both south and north of the bank row, with the length
+# of its vertical runs inside the row's height by layer, split into runs
+# over a bank and runs beside or between the banks, and the worst slew at
+# its loads. The track plan puts every such net on M7.
+proc report_crossings {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [bank_row_limits] south north
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "dir_bank"} {
+      lappend banks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+    }
+  }
+  set nets 0
+  set by_layer {}
+  set beside {}
+  set worst {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set below 0
+    set above 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      incr below [expr {$y < $south}]
+      incr above [expr {$y > $north}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      incr below [expr {[$box yMax] < $south}]
+      incr above [expr {[$box yMin] > $north}]
+    }
+    if {!$below || !$above} {
+      continue
+    }
+    incr nets
+    foreach segment [wire_segments $net] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer eq "via" || $x0 != $x1} {
+        continue
+      }
+      set low [expr {max(min($y0, $y1), $south)}]
+      set high [expr {min(max($y0, $y1), $north)}]
+      if {$high <= $low} {
+        continue
+      }
+      set over 0
+      foreach bank $banks {
+        if {$x0 > [lindex $bank 0] && $x0 < [lindex $bank 1]} {
+          set over 1
+        }
+      }
+      set where [expr {$over ? "over" : "beside"}]
+      set key $layer,$where
+      if {![info exists length($key)]} {
+        set length($key) 0.0
+        set members($key) {}
+      }
+      set length($key) [expr {$length($key) + ($high - $low) / double($dbu)}]
+      if {[$net getName] ni $members($key)} {
+        lappend members($key) [$net getName]
+      }
+      dict set by_layer $layer 1
+    }
+    set slew 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction==input"] {
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    lappend worst [list [$net getName] $slew]
+  }
+  set report [open $file w]
+  puts $report "crossing nets $nets"
+  puts $report [format "%-6s %12s %8s %12s %8s" layer over_um nets beside_um nets]
+  foreach layer [lsort [dict keys $by_layer]] {
+    set values {}
+    foreach where {over beside} {
+      if {[info exists length($layer,$where)]} {
+        lappend values $length($layer,$where) [llength $members($layer,$where)]
+      } else {
+        lappend values 0.0 0
+      }
+    }
+    puts $report [format "%-6s %12.1f %8d %12.1f %8d" $layer {*}$values]
+  }
+  set worst [lsort -real -decreasing -index 1 $worst]
+  puts $report [format "worst crossing slew at SS %.1f ps" [lindex $worst 0 1]]
+  foreach entry [lrange $worst 0 9] {
+    puts $report [format "  %s %.1f ps" {*}$entry]
+  }
+  foreach key [lsort [array names members]] {
+    if {![string match M7,* $key]} {
+      puts $report "$key: $members($key)"
+    }
+  }
+  close $report
+  puts [exec cat $file]
+}
+
 # SLOW NETS
 # The ECO round leaves alone a net whose loads all lie far from its driver.
-# Run T11's routed database had 63 pins over the slew limit at SS. Nine were
-# the outputs of small buffers and inverters that drive the request payload
-# across the channel to all four banks. The others were on crossings of the
-# bank row and on fill_in ports, driven by a BUFx16f or a port, whose routes
-# ran up to 170 um of M3 or M5 beside the bank row, or jogged up to 127 um
-# along the channel to a free M7 track, because many fill bits' tracks over
-# their flops meet the M7 straps. A slow small driver takes a strong size,
-# and every other slow net gets a repeater where its routed path to the
-# slowest pin is halfway in resistance, or at the nearest point of the path
-# that lies in a row.
-# A repeater's own route can come out slow, and so can a net that the
-# router moved, so make runs the pass three times, each on the extracted
-# result of the one before. In run T11 one pass left 8 of 51 pins over the
-# limit, and in run T12 the third pass left none.
+# A slow small driver takes a strong size, and every other slow net gets a
+# repeater where its routed path to the slowest pin is halfway in
+# resistance, or at the nearest point of the path that lies in a row. A
+# repeater's own route can come out slow, and so can a net that the router
+# moved, so make runs the pass three times, each on the extracted result of
+# the one before.
 set inserted 0
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
 set slow_pins {}
@@ -202,6 +295,7 @@ if {[sta::max_slew_violation_count] > 0 && $slow_pins eq {}} {
   error "closing: [sta::max_slew_violation_count] slew violations, none read from the report"
 }
 puts "closing: pass $pass, [llength $slow_pins] pins over their slew limit"
+report_crossings $reports/6_closing_${pass}_crossings_before.txt
 if {$slow_pins eq {}} {
   write_db $level_dir/6_closing.odb
   read_extracted_parasitics $level_dir/6_closing.spef
@@ -411,6 +505,7 @@ read_extracted_parasitics $level_dir/6_closing.spef
 # REPORTS
 tee -quiet -variable slew_report {report_check_types -max_slew -violators}
 puts "closing: pass $pass, [sta::max_slew_violation_count] pins over their slew limit after it"
+report_crossings $reports/6_closing_${pass}_crossings_after.txt
 puts $slew_report
 report_timing_figures 6_closing_$pass
 report_clock_figures 6_closing_$pass

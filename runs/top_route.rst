@@ -777,3 +777,32 @@ route stage and the ECO round. T11, whose single pass wrote the database
 before extracting, passed the same check. Each pass now runs in a session
 of its own, reads the database that the pass before wrote, and writes its
 own before extracting (run T13).
+
+Run T13: the closing passes in sessions of their own
+----------------------------------------------------
+
+T13 is T12's ECO round database taken through the closing stage of 087ce2e,
+in which each pass runs in its own session and writes its database before
+it extracts. The passes chose exactly what T12's did (51, then 8, then 2
+slow pins; 51 repeaters and 9 resized drivers in all, 0 router markers in
+each pass), and the stage left setup at +51.1 ps and hold at +11.4 ps in the
+flow's figures. The routing check, run alone on T13's final database
+(`signoff run signoff/banting_dir.toml --only routing`), now passes:
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 207 s
+           fail pending/*: nothing fails under the pending row banting_dir:routing: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - T12
+     - T13
+   * - Routing markers (M2 min-area, corner spacing and the rest)
+     - 12,839
+     - 0
+
+The pending row for routing was removed. DRC was not run on T13, since the
+next run (T15) changes the floorplan and is signed off as a whole.
