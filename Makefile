@@ -191,7 +191,8 @@ model:
 
 # The layout pictures in doc/images are made here from the placed databases,
 # and from the routed ones where a level is routed, with the palette reduced
-# to keep them small.
+# to keep them small. The routed top is drawn again without its supply mesh,
+# with the SRAMs of its blocks outlined, and the mesh view is kept beside it.
 .PHONY: images
 images: $(LEVELS:%=place-%)
 	mkdir -p doc/images
@@ -201,3 +202,20 @@ images: $(LEVELS:%=place-%)
 	    convert $(BUILD)/$$level/6_final.png -colors 64 -strip doc/images/$${level}_route.png; \
 	  fi; \
 	done
+	if [ -f $(BUILD)/banting_dir/6_final.odb ]; then \
+	  mv doc/images/banting_dir_route.png doc/images/banting_dir_mesh.png && \
+	  $(call openroad,banting_dir) flow/banting_dir_image.tcl && \
+	  cp $(BUILD)/banting_dir/6_final_signal.png doc/images/banting_dir_route.png; \
+	fi
+
+# The hand-off views in build/handoff are written from each level's final
+# database and the files beside it, and rebuild nothing: a level that has no
+# final database stops the target. The top reads its blocks' tables, so the
+# blocks go first.
+.PHONY: handoff $(LEVELS:%=handoff-%)
+handoff: $(LEVELS:%=handoff-%)
+
+$(LEVELS:%=handoff-%): handoff-%:
+	scripts/handoff $* --database $(BUILD)/$*/6_final.odb --out $(BUILD)/handoff
+
+handoff-banting_dir: $(foreach block,$(banting_dir_BLOCKS),handoff-$(block))

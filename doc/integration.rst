@@ -1,9 +1,207 @@
 Banting-DIR integration notes
 =============================
 
-These notes list what chip integration must provide around each Banting-DIR
-slice. The chip carries 32 slices, each placed as one hard macro with its own
-power mesh on M8 and M9.
+Banting-DIR is one slice of the coherence directory of a 64-core processor,
+built in ASAP7 for 1.0 GHz. The chip carries 32 slices, each placed as one
+hard macro with its own power mesh on M8 and M9. These notes give what chip
+integration must provide around a slice and where the views for it are.
+
+Top figures are from run T12, the latest top run recorded in
+``runs/runs.rst``. The top's pins and the figures that follow from them will
+be renewed by the run after it, whose hand-off tables replace the ones quoted
+here. Partition figures are from runs R5 (``dir_bank``) and E7
+(``inv_engine``). Every timing figure rests on the typical-only SRAM views
+with 10% derates, so it is an estimate.
+
+Placement
+---------
+
+The slice is a rectangle of 277.020 x 230.850 um (run T12), with every pin on
+its boundary. It is placed in R0 only. The pin sides, the fill bus's bit
+order, the bump plan and the static IR figures all hold for that
+orientation, and a mirrored slice would put the NoC pins away from the router
+and reverse the fill bus against its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports, from the south or west end
+     - Faces
+   * - west
+     - M4
+     - ``ack_valid[i]`` and ``ack_data[16i+15:16i]``, lane 0 at the south, then ``snoop_*``, ``resp_*``, ``req_*``
+     - the network router
+   * - east
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in``, ``ring_out``, then ``rst_n``, ``clk``, then ``scan_en``, ``scan_in``, ``scan_out``
+     - the control ring, the clock and reset sources, the test controller
+   * - south
+     - M7
+     - ``fill_in[271:0]``, bit 0 at the west
+     - the L2 data slice that drives the fill bus
+   * - north
+     - M7
+     - ``fill_out[271:0]``, bit 0 at the west
+     - the next receiver of the fill bus
+
+The slice routes its signals on M1 to M7 and its supplies on M8 and M9 over
+its whole area, so the chip routes nothing across it and places no cell
+inside it. Neighbours may abut on every edge. The exact position of every pin
+is in the pin file (``pins.tsv``, see Hand-off views).
+
+Fill bus
+--------
+
+The neighbouring L2 data slice's 272-bit fill bus enters on the south edge and
+leaves on the north edge, in its bit order, two ``clk`` cycles later. The two
+stations that carry it have no reset and no ready, so the bus passes during
+either reset.
+
+Both pin rows are on M7, bit 0 at the west. In run T12 ``fill_in`` runs from
+x = 36.368 um (bit 0) to 240.464 um (bit 271) and ``fill_out`` from 36.688 um
+to 240.720 um. The pins follow M7 tracks that are clear of the slice's M7
+supply straps, so their pitch varies, and a ``fill_out`` bit stands between
+0.96 um west and 0.32 um east of its ``fill_in`` bit (within 0.32 um for 262
+of the 272 bits). A block abutted on either edge therefore meets the bus only
+where its own pins follow the pin file, and otherwise the chip joins each bit
+with a short M7 jog at the seam. The bus is budgeted at 400 ps of input and
+of output delay (see Port timing).
+
+Power
+-----
+
+The slice's M8 and M9 mesh has straps 1.6 um wide every 10 um on each rail,
+and the M9 straps are its supply pins (``VDD``, ``VSS``). Sign-off fed the
+mesh from bumps 50 um apart on each rail, staggered by 25 um between the two
+rails, each pad 16 um square and centred between two M9 straps of its own
+rail. The pad rows start at the grid's south edge with VSS.
+The bump positions that sign-off used are listed in
+``signoff/banting_dir.bumps.toml``, as points every micron along the straps
+under each pad. The chip's bumps must land on those straps at those positions,
+because the IR figures below hold only for them.
+
+The specification allows 3% of static IR drop per rail, shared out between the
+levels because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Measured from
+     - Result
+     - Run
+   * - ``dir_bank``
+     - 1.0%
+     - its M6 supply pins
+     - 0.23%
+     - R5
+   * - ``inv_engine``
+     - 1.0%
+     - its M6 supply pins
+     - 0.66%
+     - E7
+   * - ``banting_dir``
+     - 2.0%
+     - the bumps on M9
+     - VDD 1.13% (7.9 mV), VSS 0.91% (6.4 mV)
+     - T11 (passes again in T12)
+
+The whole slice draws 112.6 mW at TT (run T12).
+
+Clocks
+------
+
+``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) enter on the east edge and are
+asynchronous to each other. Every crossing between them is inside the slice,
+so the chip needs no relation between the two. In scan shift both run at
+100 MHz with ``scan_en`` high.
+
+Port delays count from the mean clock arrival at the slice's registers, so
+the chip's clock tree balances the slice's ``clk`` pin against that mean.
+Insertion delay from each clock pin to the registers (run T12, top registers
+only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Minimum (ps)
+     - Mean (ps)
+     - Maximum (ps)
+   * - ``clk``
+     - SS
+     - 2,142
+     - 381.0
+     - 401.7
+     - 421.9
+   * - ``clk``
+     - FF
+     - 2,142
+     - 225.1
+     - 244.0
+     - 262.5
+   * - ``ring_clk``
+     - SS
+     - 38
+     - 70.2
+     - 70.6
+     - 70.9
+   * - ``ring_clk``
+     - FF
+     - 38
+     - 39.5
+     - 39.9
+     - 40.3
+
+The partitions' registers hang on a trunk of their own. In T12 the clock
+reaches their pins at 222.5 to 227.0 ps at SS (203.4 ps for the engine), and
+their own trees add a mean of 214.4 ps in the bank (R5) and 239.8 ps in the
+engine (E7). ``clocks.tsv`` of each level holds these figures at SS and FF.
+
+Resets
+------
+
+Both resets are active low and synchronous to their own clock inside the
+slice. Each is synchronized by two flops, so the chip may assert and release
+it at any time. The slice bounds only the wire from the pin to the first
+synchronizer stage (1,000 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - every core-domain register but the fill stations, then each bank writes every set invalid; ``req_ready`` rises at most 270 cycles after ``rst_n`` rises
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - the ring node, its frame state and its copy of CONTROL and STATUS
+
+``rst_n`` clears every transaction and the whole directory. After it, the slice
+knows of no copy, so the system must not send it a request until:
+
+- every core has dropped its copies of lines that map to this slice and has
+  given up its outstanding requests to it, and
+- the network holds no response, snoop or acknowledgment of this slice.
+
+An acknowledgment still in the network when the slice leaves reset can be
+counted against a new transaction that reuses its id, and a copy that a core
+kept is unknown to the directory. Neither can be detected inside the slice,
+because the lanes have no ready. The CONTROL register's accept enable, which a
+ring write clears, lets software hold ``req_ready`` low while it cleans up; it
+returns to 1 with ``rst_n``.
+
+``ring_rst_n`` resets only the control node. The ring is a daisy chain, so while
+one node is in reset the ring carries zeros past it; the ring master should
+reset the whole ring together and wait three ``ring_clk`` cycles before the
+first frame.
 
 Network ordering
 ----------------
@@ -39,49 +237,12 @@ outstanding. A core that holds an invalidation back until its own response
 deadlocks an upgrade, because the upgrade's completion waits for that very
 acknowledgment.
 
-Reset
------
-
-``rst_n`` clears every transaction and the whole directory. After it, the slice
-knows of no copy, so the system must not send it a request until:
-
-- every core has dropped its copies of lines that map to this slice and has
-  given up its outstanding requests to it, and
-- the network holds no response, snoop or acknowledgment of this slice.
-
-An acknowledgment still in the network when the slice leaves reset can be
-counted against a new transaction that reuses its id, and a copy that a core
-kept is unknown to the directory. Neither can be detected inside the slice,
-because the lanes have no ready. The CONTROL register's accept enable, which a
-ring write clears, lets software hold ``req_ready`` low while it cleans up; it
-returns to 1 with ``rst_n``.
-
-``ring_rst_n`` resets only the control node. The ring is a daisy chain, so while
-one node is in reset the ring carries zeros past it; the ring master should
-reset the whole ring together and wait three ``ring_clk`` cycles before the
-first frame.
-
-Clocks
-------
-
-``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) enter on the east edge and are
-asynchronous to each other. In scan shift both run at 100 MHz with ``scan_en``
-high. Every crossing between the two is inside the slice.
-
-Fill bus
---------
-
-The neighbouring L2 data slice's 272-bit fill bus enters on the south edge and
-leaves on the north edge, bit 0 at the west on both, two ``clk`` cycles later.
-Neighbouring slices abut so that the bus runs straight through. The bus has no
-reset and no ready.
-
 Port timing
 -----------
 
-Input and output delays at the slice's pins, counted from the mean clock
-arrival at the slice's port registers, with a ``BUFx2_ASAP7_75t_R`` driver and a
-10 fF load:
+Input and output delays at the slice's pins in functional mode, counted from
+the mean clock arrival at the slice's port registers, with a
+``BUFx2_ASAP7_75t_R`` driver and a 10 fF load:
 
 .. list-table::
    :header-rows: 1
@@ -113,3 +274,126 @@ arrival at the slice's port registers, with a ``BUFx2_ASAP7_75t_R`` driver and a
    * - ``ring_in``, ``ring_out`` (on ``ring_clk``)
      - 1600
      - 1600
+
+The slice keeps the rest of the period, less 30 ps of setup uncertainty. In
+shift mode every port is driven and sampled at 30% of the 10 ns period
+(3,000 ps). ``budgets.tsv`` lists every port in both modes with its clock,
+delay, the slice's share, driver and load, and the partitions' files list
+their pins' budgets (600 ps each way, 700 ps on the engine's lanes).
+
+Scan
+----
+
+Every flop is a scan flop. ``scan_en`` selects shift and must be 0 in
+functional mode, where ``scan_in`` is ignored. In shift both clocks run at
+100 MHz. Each chain stays inside one partition and one clock domain, and
+``scan_in[i]`` always pairs with ``scan_out[i]``. Every flop inverts its scan
+data, so a chain with an odd length delivers its data inverted at
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Partition
+     - Clock
+     - Flops
+     - Output inverted
+   * - 0, 2, 4, 6
+     - ``u_bank0`` to ``u_bank3``, first chain
+     - ``clk``
+     - 1,054
+     - no
+   * - 1, 3, 5, 7
+     - ``u_bank0`` to ``u_bank3``, second chain
+     - ``clk``
+     - 1,053
+     - yes
+   * - 8 to 11
+     - ``u_engine``
+     - ``clk``
+     - 852
+     - no
+   * - 12, 13
+     - top
+     - ``clk``
+     - 1,071
+     - yes
+   * - 14
+     - top (ring node)
+     - ``ring_clk``
+     - 38
+     - no
+
+The lengths are from run T12 on the partitions of R5 and E7. A full load of
+the longest chain takes 1,071 shift cycles. ``scan_chains.tsv`` gives each
+chain's ports, clock and length, and ``scan_order.tsv`` every flop's position,
+position 1 being the flop that ``scan_in`` feeds.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the levels' final databases into
+``build/handoff/LEVEL/`` and rebuilds nothing. It stops on a level without a
+final database, on partition views older than their database or written with
+other constraints, and on any view that comes out missing or empty. The
+generators are ``scripts/handoff``, ``flow/handoff.tcl`` (OpenROAD) and
+``flow/handoff_budgets.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``banting_dir/``
+     - ``dir_bank/``, ``inv_engine/``
+   * - layout (the top's with the blocks merged)
+     - ``banting_dir.gds``
+     - ``LEVEL.gds``
+   * - abstract
+     - ``banting_dir.lef``
+     - ``LEVEL.lef``
+   * - timing model at SS, TT, FF
+     - ``banting_dir_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist, and with supply pins
+     - ``banting_dir.v``, ``banting_dir_power.v``
+     - ``LEVEL.v``, ``LEVEL_power.v``
+   * - parasitics at SS, TT, FF
+     - ``banting_dir_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``LEVEL_slow.spef``, ``_typical.spef``, ``_fast.spef``
+   * - constraints
+     - ``banting_dir_func.sdc``, ``banting_dir_shift.sdc``
+     - ``LEVEL_budget.sdc``, the budget that the top was built on
+   * - pins, budgets, scan chains, scan order, clock insertion delay
+     - ``pins.tsv``, ``budgets.tsv``, ``scan_chains.tsv``, ``scan_order.tsv``, ``clocks.tsv``
+     - the same
+
+Each timing model is written in a session with its corner alone, from the
+final database and its SPEF, and without the input driver. The kit has one set
+of extraction rules, so the three SPEF files are the same extraction under
+each corner's name. The SDC files are written by STA after the mode's
+constraints are read on the final database, so each port delay names the
+register at the clock's mean arrival in that layout and needs no script of
+ours. The netlists leave out the filler cells.
+
+The tables are tab separated. The first line names the script and database
+that wrote them and the second holds the column names:
+
+- ``pins.tsv``: port, direction, bus, bit (``-`` for a single port), edge,
+  order along the edge from its south or west end, layer, and the pin's
+  centre in um from the slice's origin.
+- ``budgets.tsv``: port, direction, mode (``budget`` for a partition), clock,
+  constraint (``clock``, ``input_delay``, ``output_delay``, ``max_delay`` or
+  ``constant_0`` and ``constant_1``), period, setup uncertainty, maximum and
+  minimum delay, the slice's share (the period less the maximum delay, or the
+  bound of a ``max_delay``), driver and load. A port may have more than one
+  row in a mode.
+- ``scan_chains.tsv``: chain, scan input and output, clock, length, whether
+  the output is inverted, and the partition instance that holds it.
+- ``scan_order.tsv``: chain, position and flop instance.
+- ``clocks.tsv``: clock, port, corner, sinks (the registers, or a block's
+  clock pin), their count and the minimum, mean and maximum arrival.
+
+The partitions' tables are kept in ``handoff/dir_bank/`` and
+``handoff/inv_engine/``, and sign-off compares them with the rebuilt ones.
+The top's will be kept in ``handoff/banting_dir/`` once its pins are final.

@@ -806,3 +806,106 @@ flow's figures. The routing check, run alone on T13's final database
 
 The pending row for routing was removed. DRC was not run on T13, since the
 next run (T15) changes the floorplan and is signed off as a whole.
+
+Run T14: a track plan for the crossings of the bank row
+-------------------------------------------------------
+
+The slow crossings of T11 and T12 were traced to the M7 straps. Each area of
+the die had its own grid, and the M7 straps of each stood at a phase of its
+own. Read from T13's power grid (strap centres against the 10.8 um pitch):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - First VSS strap
+     - Phase in the pitch
+   * - Channel, north strip, side regions (core grid)
+     - 3.080 um
+     - 3.080 um
+   * - Bank 0 (its own grid, offset from its west edge)
+     - 38.288 um
+     - 5.888 um
+   * - Bank 1
+     - 90.128 um
+     - 3.728 um
+   * - Engine
+     - 55.568 um
+     - 1.568 um
+
+A fill bit whose track was free in the channel could meet a strap over its
+bank or over the engine, and the flop placement did not look at the straps
+at all. The straps now stand at one phase everywhere: the pitch is a fifth
+of the bank pitch (51.840 / 5 = 10.368 um, 162 M7 tracks), and every grid's
+offset counts from bank 0's west edge (core 6.104 um, banks 2.000 um, engine
+5.456 um). On the new grid, 82 of the 85 M7 strap pieces of each rail stand
+at the common phase. The other three are the pairs that the grid generator puts in
+the gaps between the banks, so the gaps count as taken. Station 1's flop
+for each bit now stands over the bit's pin with its D and QN pins on free M7
+tracks that no other bit uses, a quarter of the bits in each of four rows;
+station 2's flop has its D pin on the track of station 1's QN pin; and
+fill_in and fill_out move onto the tracks of their flops' pins. No fill pin
+lies on a strap or over a gap.
+
+T14 is the top rebuilt with the track plan alone (the grid and the
+stations, from a working tree that was not committed on its own; 007e7c9
+holds the plan with the changes below) through detailed routing, on the
+routed views of R5 and E7. Its census of crossing nets on the routed database, before the ECO
+round, against T13's ECO round database (the closing stage's input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing nets, vertical runs inside the bank row's height
+     - T13, 6_eco
+     - T14, 6_route
+   * - Crossing nets
+     - 258
+     - 202
+   * - M3 beside or between the banks
+     - 1,668 um on 36 nets
+     - 2,550 um on 37 nets
+   * - M5 beside or between the banks
+     - 5,456 um on 78 nets
+     - 5,794 um on 64 nets
+   * - M7 over the banks
+     - 25,960 um on 151 nets
+     - 16,849 um on 99 nets
+   * - Worst slew at a crossing's load, SS
+     - 592 ps
+     - 1,237 ps
+   * - Pins over the slew limit, SS
+     - 51 (closing pass 1)
+     - 107 (before the ECO round)
+
+The track plan alone changed little, so the crossings were read again at
+global route, on the routing guides of the next run's clock-tree database.
+131 of its 272 crossing nets had M3 or M5 guides beside the row. A
+crossing's route, for example ``crossing_net_100`` from x = 114 um in the
+channel, ran 80 um west along the channel, up M5 at x = 33 um and back east
+in the north strip, although its own M7 track over bank 1 was free. A
+routing cell is 0.57 um wide, about nine M7 tracks, and the flow reduced
+M7's capacity by 20% like every layer above M3, so that with the straps'
+share a cell column over the banks held about six crossings before the
+router went round. Guides of the same database with two changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of the same clock-tree database
+     - Crossings with M3 or M5 guides in the row
+     - M3 and M5 guide length beside the row
+   * - As in T14
+     - 131 of 272
+     - 20,611 um
+   * - M7 at its whole capacity
+     - 11
+     - 1,826 um
+   * - and the row's end closures 5.184 um wide (were 1.728)
+     - 3
+     - 498 um
+
+The three left are bits 267 and 268, whose tracks run along bank 3's east
+edge, and one net of the control node from the east region to the north
+strip. Both changes went into the next run (T15). T14 went no further than
+detailed routing.

@@ -14,6 +14,13 @@ if ! make final-banting_dir; then
   exit 1
 fi
 
+# HAND-OFF VIEWS
+# Sign-off compares the committed pin, budget and chain tables with these.
+if ! make handoff; then
+  echo "signoff: the hand-off views were not written, nothing was judged"
+  exit 1
+fi
+
 # SIGN-OFF
 # The partitions first, since the top's levels check reads their runs.
 for level in $levels; do
