@@ -107,3 +107,21 @@ names = [
   "req_data[61]", "req_data[62]", "req_data[63]"
 ]
 reason = "bits 63:43 of a request are reserved and ignored on input, because the line address ends at bit 42"
+
+# HAND-OFF TABLES
+# Pins, budgets, scan chains and clock insertion delay, written by
+# scripts/handoff (make handoff) from the final database.
+[[rebuilt]]
+committed = "handoff/banting_dir/*.tsv"
+built = "build/handoff/banting_dir/*.tsv"
+
+# GATE-CHECK BENCH
+# The main bench with probes bound into the engine's sent queue clock gates,
+# which the main bench may not reach. It runs on the RTL only.
+[[extra_bench]]
+top = "banting_tb"
+files = [
+  "tb/directory_model.sv", "tb/core_agents.sv", "tb/banting_tb.sv", "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeregfile_64x64.sv", "tb/sent_queue_binds.sv"
+]
+plusargs = ["+test=latency", "+test=races", "+test=reset_core"]

@@ -54,3 +54,10 @@ reason = "the bank answers with grant-shared, grant-exclusive, writeback-ack and
 what = "unread_input"
 names = ["cmp_payload[22]"]
 reason = "the completion's install bit serves the engine's record; the bank knows an install from its own transaction table"
+
+# HAND-OFF TABLES
+# Pins, budgets, scan chains and clock insertion delay, written by
+# scripts/handoff (make handoff) from the final database.
+[[rebuilt]]
+committed = "handoff/dir_bank/*.tsv"
+built = "build/handoff/dir_bank/*.tsv"

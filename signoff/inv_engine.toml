@@ -88,3 +88,27 @@ names = [
   "ack_data[109]", "ack_data[110]", "ack_data[111]", "ack_data[125]", "ack_data[126]", "ack_data[127]"
 ]
 reason = "bits 15:13 of each lane are spare and ignored on input"
+
+# HAND-OFF TABLES
+# Pins, budgets, scan chains and clock insertion delay, written by
+# scripts/handoff (make handoff) from the final database.
+[[rebuilt]]
+committed = "handoff/inv_engine/*.tsv"
+built = "build/handoff/inv_engine/*.tsv"
+
+# GATE-CHECK BENCH
+# The main bench with probes bound into the engine's sent queue clock gates,
+# which the main bench may not reach. It runs on the RTL only.
+[[extra_bench]]
+top = "banting_tb"
+files = [
+  "rtl/bank_completion_queue.sv", "rtl/bank_issue.sv", "rtl/bank_lookup.sv", "rtl/bank_queue.sv",
+  "rtl/bank_request_queue.sv", "rtl/bank_sweep.sv", "rtl/bank_transaction_table.sv", "rtl/bank_update.sv",
+  "rtl/banting_dir.sv", "rtl/control_core.sv", "rtl/dir_bank.sv", "rtl/directory_array.sv",
+  "rtl/egress_arbiter.sv", "rtl/egress_queue.sv", "rtl/entry_array.sv", "rtl/fill_station.sv",
+  "rtl/handshake_receiver.sv", "rtl/handshake_sender.sv", "rtl/output_buffer.sv", "rtl/request_ingress.sv",
+  "rtl/reset_pipeline.sv", "rtl/ring_node.sv", "rtl/snoop_fence.sv", "rtl/sync_2ff.sv",
+  "tb/directory_model.sv", "tb/core_agents.sv", "tb/banting_tb.sv", "tb/models/fakeram_256x64.sv",
+  "tb/models/fakeregfile_64x64.sv", "tb/sent_queue_binds.sv"
+]
+plusargs = ["+test=latency", "+test=races", "+test=reset_core"]

@@ -1,5 +1,105 @@
 `timescale 1ns/1ps
 
+// SENT QUEUE CLOCK GATES
+// The probes look inside the engine, which the bench itself may not do, so
+// only the gate-check bench binds them (tb/sent_queue_binds.sv). They are
+// bound by module name and read no hierarchical name, so they find the sent
+// queue in the RTL and in the flattened netlists of the mutant runs alike.
+// The gate cell is probed rather than its wrapper, because only the cell
+// survives flattening.
+package sent_queue_watch;
+  event sample;
+  bit high_phase = 0;
+  bit armed = 0;
+  bit quiet = 0;
+
+  int queues = 0;                // RTL sent queues
+  int engines = 0;
+  int gates = 0;
+  bit engine_push = 0;
+  bit engine_reset_n = 0;
+
+  longint quiet_cycles = 0;
+  longint pulses = 0;
+  int faults = 0;
+
+  function automatic bit names_sent_queue(string path);
+    string part;
+    part = "u_sent_queue";
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void fault(string path, string message);
+    faults++;
+    if (faults <= 10) begin
+      $display("[%0t] ERROR sent queue gate %s: %s", $time, path, message);
+    end
+  endfunction
+endpackage
+
+module sent_queue_gate_probe (
+  input logic ENA,
+  input logic GCLK
+);
+  string path;
+  logic enable_latched = 0;
+
+  initial begin
+    path = $sformatf("%m");
+    if (sent_queue_watch::names_sent_queue(path)) begin
+      sent_queue_watch::gates++;
+      forever begin
+        @(sent_queue_watch::sample);
+        if (sent_queue_watch::high_phase) begin
+          if (sent_queue_watch::armed && GCLK !== enable_latched) begin
+            sent_queue_watch::fault(path, $sformatf("gated clock %b after a cycle with the enable at %b", GCLK,
+                                                    enable_latched));
+          end
+          if (sent_queue_watch::armed && enable_latched) begin
+            sent_queue_watch::pulses++;
+          end
+        end
+        else begin
+          if (sent_queue_watch::armed && GCLK !== 1'b0) begin
+            sent_queue_watch::fault(path, "gated clock high while the clock is low");
+          end
+          if (sent_queue_watch::quiet && ENA !== 1'b0) begin
+            sent_queue_watch::fault(path, "enable high in a cycle without a write, outside reset");
+          end
+          enable_latched = ENA;
+        end
+      end
+    end
+  end
+endmodule
+
+// The queue takes a write in each cycle in which the engine hands a snoop beat
+// to the fence.
+module sent_queue_port_probe (
+  input logic snoop_valid,
+  input logic rst_n
+);
+  initial begin
+    sent_queue_watch::engines++;
+  end
+
+  always @(snoop_valid or rst_n) begin
+    sent_queue_watch::engine_push = snoop_valid;
+    sent_queue_watch::engine_reset_n = rst_n;
+  end
+endmodule
+
+module sent_queue_marker;
+  initial begin
+    sent_queue_watch::queues++;
+  end
+endmodule
+
 module banting_tb;
   import banting_pkg::*;
   import directory_model::*;
@@ -210,6 +310,61 @@ module banting_tb;
       end
     end
   endfunction
+
+  // SENT QUEUE GATE SAMPLING
+  // The probes are sampled a quarter period after each clock edge, where every
+  // zero-delay update of the edge has settled. The engine registers its reset
+  // input once more, so its gates leave reset one cycle after its rst_n pin.
+  logic [1:0] engine_reset_history = '0;
+  bit engine_reset_seen = 0;
+
+  always @(posedge clk) begin
+    #(period_ns / 4.0);
+    sent_queue_watch::high_phase = 1;
+    sent_queue_watch::armed = cycle > RESET_LAG;
+    -> sent_queue_watch::sample;
+  end
+
+  always @(negedge clk) begin
+    #(period_ns / 4.0);
+    engine_reset_history = {engine_reset_history[0], sent_queue_watch::engine_reset_n};
+    if (engine_reset_history == 2'b00) begin
+      engine_reset_seen = 1;
+    end
+    sent_queue_watch::high_phase = 0;
+    sent_queue_watch::quiet = sent_queue_watch::engines > 0 && engine_reset_seen && engine_reset_history == 2'b11
+                              && !sent_queue_watch::engine_push;
+    if (sent_queue_watch::quiet) begin
+      sent_queue_watch::quiet_cycles++;
+    end
+    -> sent_queue_watch::sample;
+  end
+
+  // Only a build with the RTL sent queue is held to finding every gate. A
+  // netlist may rename or resize the cells, so its run says what it left
+  // unchecked instead.
+  task automatic report_sent_queue_gates();
+    int expected;
+    expected = sent_queue_watch::queues * SNOOP_PATH_CREDITS;
+    errors += sent_queue_watch::faults;
+    if (sent_queue_watch::queues > 0 && (sent_queue_watch::gates != expected || sent_queue_watch::engines == 0
+                                         || sent_queue_watch::quiet_cycles == 0 || sent_queue_watch::pulses == 0)) begin
+      fail($sformatf("sent queue gate check could not run: %0d of %0d gates, %0d engines, %0d cycles without a write, %0d pulses",
+                     sent_queue_watch::gates, expected, sent_queue_watch::engines, sent_queue_watch::quiet_cycles,
+                     sent_queue_watch::pulses));
+    end
+    if (sent_queue_watch::gates == 0) begin
+      $display("sent queue clock gates: not checked, no gate probe is bound in this build");
+    end
+    else if (sent_queue_watch::engines == 0) begin
+      $display("sent queue clock gates: %0d gates, %0d pulses checked against the clock, %0d faults; enables not checked, this design has no engine ports",
+               sent_queue_watch::gates, sent_queue_watch::pulses, sent_queue_watch::faults);
+    end
+    else begin
+      $display("sent queue clock gates: %0d gates, %0d cycles without a write outside reset, %0d pulses checked against the clock, %0d faults",
+               sent_queue_watch::gates, sent_queue_watch::quiet_cycles, sent_queue_watch::pulses, sent_queue_watch::faults);
+    end
+  endtask
 
   // CORE CLOCK MONITOR AND DRIVERS
   always @(posedge clk) begin
@@ -2138,8 +2293,139 @@ module banting_tb;
     tick(1500);
   endtask
 
+  // FULL CONTENTION AT THE EGRESS
+  // Forty transactions wait for acknowledgments that the network holds, the
+  // response port stops, and forty hits per bank queue up behind it. Once the
+  // acknowledgments arrive, every bank and the engine have a response at the
+  // head of their egress queues, and the port is let go. The arbiter takes
+  // the heads in turn, so every five responses in a row come from five
+  // sources until one of them runs out. The two responses in the port
+  // buffer were chosen before the contention and are left out.
+  localparam int CONTENTION_TRANSACTIONS = 40;
+  localparam int CONTENTION_HITS = 40;
+  localparam int CONTENTION_ROUNDS = 20;         // least that the window must hold
+  localparam int EGRESS_SOURCES = BANKS + 1;
+  localparam int PORT_BUFFER = 2;
+
+  typedef struct {
+    longint cycle;
+    int source;
+  } egress_beat_t;
+
+  function automatic int contention_line(int index);
+    return make_line(index % BANKS, 10 + index / BANKS, 16'h300);
+  endfunction
+
+  function automatic int hit_line(int bank, int index);
+    return make_line(bank, 64 + index, 16'h310);
+  endfunction
+
+  task automatic egress_round_robin();
+    egress_beat_t beats [$];
+    int total [EGRESS_SOURCES];
+    int seen [EGRESS_SOURCES];
+    int window_end;
+    int waited;
+    int wrong;
+
+    // TRANSACTIONS WAITING FOR THEIR ACKNOWLEDGMENTS
+    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+      request(i % 8, contention_line(i), OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "egress owners");
+    end
+    cores.ack_hold = 1;
+    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+      void'(send(8 + i, contention_line(i), OP_READ_EXCLUSIVE));
+      tick(2);
+    end
+    waited = 0;
+    while (cores.acks.size() < CONTENTION_TRANSACTIONS && waited < 400) begin
+      tick(1);
+      waited++;
+    end
+    if (cores.acks.size() != CONTENTION_TRANSACTIONS) begin
+      fail($sformatf("egress round robin: %0d acknowledgments held, expected %0d", cores.acks.size(),
+                     CONTENTION_TRANSACTIONS));
+    end
+
+    // HITS BEHIND THE STOPPED PORT
+    resp_mode = 3;
+    tick(2);
+    for (int k = 0; k < CONTENTION_HITS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        void'(send(48 + k % 16, hit_line(b, k), OP_READ_SHARED));
+      end
+    end
+    tick(40);
+    cores.ack_hold = 0;
+    tick(60);
+    resp_mode = 0;
+    settle("egress round robin");
+
+    // ORDER AT THE PORT
+    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+      egress_beat_t beat;
+      if (last_op(8 + i, contention_line(i)) != RESP_GRANT_EXCLUSIVE) begin
+        fail($sformatf("egress round robin: core %0d got %0d for %s", 8 + i, last_op(8 + i, contention_line(i)),
+                       line_name(contention_line(i))));
+      end
+      beat.cycle = response_cycle(8 + i, contention_line(i));
+      beat.source = BANKS;
+      beats.push_back(beat);
+    end
+    for (int k = 0; k < CONTENTION_HITS; k++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        egress_beat_t beat;
+        if (last_op(48 + k % 16, hit_line(b, k)) != RESP_GRANT_SHARED) begin
+          fail($sformatf("egress round robin: core %0d got %0d for %s", 48 + k % 16, last_op(48 + k % 16, hit_line(b, k)),
+                         line_name(hit_line(b, k))));
+        end
+        beat.cycle = response_cycle(48 + k % 16, hit_line(b, k));
+        beat.source = b;
+        beats.push_back(beat);
+      end
+    end
+    beats.sort() with (item.cycle);
+
+    foreach (total[s]) begin
+      total[s] = 0;
+      seen[s] = 0;
+    end
+    foreach (beats[j]) begin
+      total[beats[j].source]++;
+    end
+    window_end = beats.size() - 1;
+    foreach (beats[j]) begin
+      seen[beats[j].source]++;
+      if (seen[beats[j].source] == total[beats[j].source] && j < window_end) begin
+        window_end = j;
+      end
+    end
+    if (window_end - PORT_BUFFER + 1 < CONTENTION_ROUNDS * EGRESS_SOURCES) begin
+      fail($sformatf("egress round robin: only %0d responses under full contention", window_end - PORT_BUFFER + 1));
+    end
+
+    wrong = 0;
+    for (int j = PORT_BUFFER; j + EGRESS_SOURCES - 1 <= window_end; j++) begin
+      bit [EGRESS_SOURCES-1:0] sources;
+      sources = '0;
+      for (int n = 0; n < EGRESS_SOURCES; n++) begin
+        sources[beats[j + n].source] = 1;
+      end
+      if (sources != '1) begin
+        wrong++;
+        if (wrong <= 3) begin
+          fail($sformatf("egress round robin: responses %0d to %0d (port cycles %0d to %0d) come from sources %b only",
+                         j, j + EGRESS_SOURCES - 1, beats[j].cycle, beats[j + EGRESS_SOURCES - 1].cycle, sources));
+        end
+      end
+    end
+    $display("egress round robin: %0d responses under full contention from %0d sources, %0d runs of %0d without every source",
+             window_end - PORT_BUFFER + 1, EGRESS_SOURCES, wrong, EGRESS_SOURCES);
+  endtask
+
   // READIES TOGGLING
   task automatic test_ready_toggle();
+    egress_round_robin();
     make_pool(3, 10, 0);
     reserved_percent = 2;
     cores.delivery_jitter = 1;
@@ -2625,6 +2911,7 @@ module banting_tb;
     // END OF RUN
     settle("end of run");
     expect_status("end of run");
+    report_sent_queue_gates();
     errors += board.errors + cores.errors;
     if (cores.releases_checked > 0) begin
       $display("case no_notice_with_upgrade: %0d notices and writebacks checked against the outstanding tags, %0d held back beside a request",
