@@ -374,3 +374,47 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers in the stage; sign-off 10,312 M2 min-area markers, DRC 9,025 errors
      - 1,855.1 std (sign-off)
      - `top <top_route.rst>`_
+   * - T13
+     - 087ce2e
+     - ``banting_dir``
+     - closing stage a session a pass on T12's ECO database; sign-off's routing check alone passes (0 markers, T12 12,839)
+     - +51.1 ps at SS (flow)
+     - 0
+     - +11.4 ps at FF (flow)
+     - 0
+     - 0 router markers; DRC not run
+     - --
+     - `top <top_route.rst>`_
+   * - T14
+     - working tree (track plan alone)
+     - ``banting_dir``
+     - detailed route; census: 37 crossings with M3 and 64 with M5 beside the bank row, worst crossing slew 1,237 ps, 107 slow pins
+     - --
+     - --
+     - --
+     - 0
+     - 0 router markers
+     - --
+     - `top <top_route.rst>`_
+   * - T15
+     - 007e7c9 (flow), signed off at d5b2890
+     - ``banting_dir``
+     - whole sign-off: every check passes (run 1 FAIL only on its record of T12's figures and a stale pending row); crossings on M7, 0 closing repeaters
+     - +14.6 ps at SS (sign-off 0.014577 ns)
+     - 0
+     - +9.9 ps at FF (sign-off)
+     - 0
+     - 0 router markers; DRC and LVS pass
+     - 1,737.3 std (sign-off)
+     - `top <top_route.rst>`_
+   * - R5, E7 sign-off
+     - d5b2890
+     - ``dir_bank``, ``inv_engine``
+     - whole sign-off with the limits of the RTL freeze (die-area goals, planned cells) and the hand-off tables: SIGNOFF PASS at each
+     - +18.3 (bank), +10.5 (engine) (sign-off)
+     - 0
+     - +11.2 ps, +13.4 ps at FF (sign-off)
+     - 0
+     - DRC and LVS pass
+     - 1,620.0 (bank), 3,487.1 (engine) (sign-off)
+     - `partitions <route_partitions.rst>`_

@@ -909,3 +909,145 @@ The three left are bits 267 and 268, whose tracks run along bank 3's east
 edge, and one net of the control node from the east region to the north
 strip. Both changes went into the next run (T15). T14 went no further than
 detailed routing.
+
+Run T15: the track plan at full capacity, and scan order by clock arrival
+---------------------------------------------------------------------------
+
+T15 is the top at 007e7c9 (flow) built from its floorplan to GDS, on the
+routed views of R5 and E7, in a second build folder and moved into
+``build/`` for sign-off. It carries the track plan of T14 and three more
+changes:
+
+- M7 keeps its whole global-routing capacity, and the closures at the bank
+  row's two ends are 5.184 um wide (were 1.728).
+- After the clock tree, each chain of ``clk`` is stitched again: area by
+  area (west region, channel, north strip, east region), and inside an area
+  leaf by leaf in falling order of mean clock arrival at FF, so that a step
+  between two leaves reaches a register clocked no later than the one
+  before it. A chain keeps its first and last flops. Stitched by location
+  before the tree, the top's two ``clk`` chains stepped between 1,391 pairs
+  of registers on different leaves (T13), and snaked across the bank row in
+  every 5 um column.
+
+.. code-block:: text
+
+   cts: chain scan_in[12] stitched again over 1 areas and 157 leaves
+   cts: chain scan_in[13] stitched again over 4 areas and 145 leaves
+   [INFO RSZ-0032] Inserted 2134 hold buffers.          (T14: 4188)
+   route: 271 nets cross the bank row, 2 given a BUFx16f
+   global overflow 0, repair overflow 0, detailed_route markers 0
+
+Census of the crossing nets, on the ECO round's database (the closing
+stage's input), against T13's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Vertical runs inside the bank row's height
+     - T13, 6_eco
+     - T15, 6_eco
+   * - Crossing nets
+     - 258
+     - 271
+   * - M3 beside or between the banks
+     - 1,668 um on 36 nets
+     - 348 um on 5 nets
+   * - M5 beside or between the banks
+     - 5,456 um on 78 nets
+     - 200 um on 16 nets
+   * - M7 over the banks
+     - 25,960 um on 151 nets
+     - 39,883 um on 232 nets
+   * - Worst slew at a crossing's load, SS
+     - 592 ps
+     - 302 ps (``crossing_net_270``)
+   * - Pins over the slew limit before the closing stage
+     - 51
+     - 11
+
+The M5 runs beside the row are the short climbs from the channel into the
+gaps' open ends, 12 um a net on average. The five nets with M3 beside the
+row are bits at the row's two ends (``crossing_net_1``, ``_8``, ``_267``,
+``_268``) and ``crossing_net_195``; none of them is over the slew limit.
+
+The closing stage then added no repeater. Its first pass found 11 slow pins,
+all outputs of small drivers of the request payload to the four banks,
+and resized them
+(INVx2 and INVx3 to INVx8, BUFx2 to BUFx12f); its second pass resized one
+more inverter; its third found none. No fill bit and no crossing has a
+closing repeater.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Closing stage
+     - T12 / T13
+     - T15
+   * - Pins over the slew limit at its start
+     - 51
+     - 11
+   * - Repeaters added
+     - 51 (45 on crossings and fill_in ports)
+     - 0
+   * - Drivers resized
+     - 9
+     - 12
+   * - Router markers
+     - 0
+     - 0
+
+Cells after routing by purpose, read from the final databases (a hold
+buffer counts as a shift-path one when it leads to a scan input):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - T13
+     - T15
+   * - Logic and registers (synthesized, with scan)
+     - 5,801
+     - 5,800
+   * - Taps and end caps
+     - 8,410
+     - 8,410
+   * - Hold buffers, shift paths
+     - 2,867
+     - 1,279
+   * - Hold buffers, functional paths
+     - 1,147
+     - 1,579
+   * - Clock tree
+     - 509
+     - 525
+   * - Clock balance (leaf delay and root balance buffers)
+     - 496
+     - 909
+   * - Port buffers
+     - 490
+     - 490
+   * - Crossing buffers
+     - 318
+     - 271
+   * - Repair buffers
+     - 678
+     - 471
+   * - Scan enable tree
+     - 210
+     - 204
+   * - Closing repeaters
+     - 51
+     - 0
+   * - Total
+     - 20,977
+     - 19,938
+
+Most of the remaining functional hold buffers (861 at the tree) sit on the
+``fill_in`` nets, whose input budget holds from the registers' mean clock
+arrival while station 1 is clocked later. The end caps are one at each end
+of every row segment, and the blocks cut each of the top's 846 rows into
+several. The leaf balance took 892 delay buffers at the tree in T14 and
+T15, against about 500 in T13, with the stations' flops in four rows; this
+was noticed and not pursued. Setup at the top's worst path (an egress queue
+register to the enable of a clock gate in the engine queue) came out at
++14.6 ps in the flow's final report, against +51 ps in T13.
