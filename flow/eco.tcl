@@ -221,9 +221,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilizatio
   -skip_buffering -skip_gate_cloning
 
 # The engine's lane inputs carry 700 ps of input delay and take their hold
-# buffers on the port nets, so its hold repair keeps 25 ps of setup slack. A
-# lane buffer that repair placed on its estimated wires missed setup by
-# 20.8 ps on the extracted ones (run E6).
+# buffers on the port nets, so its hold repair keeps 25 ps of setup slack,
+# because a lane buffer placed on estimated wires can miss setup by about
+# 20 ps once its wires are extracted.
 set hold_setup_margin 0
 if {$level eq "inv_engine"} {
   set hold_setup_margin 25

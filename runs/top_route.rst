@@ -1048,6 +1048,20 @@ arrival while station 1 is clocked later. The end caps are one at each end
 of every row segment, and the blocks cut each of the top's 846 rows into
 several. The leaf balance took 892 delay buffers at the tree in T14 and
 T15, against about 500 in T13, with the stations' flops in four rows; this
-was noticed and not pursued. Setup at the top's worst path (an egress queue
-register to the enable of a clock gate in the engine queue) came out at
-+14.6 ps in the flow's final report, against +51 ps in T13.
+was noticed and not pursued. Setup at the top's worst path came out at
++14.6 ps, against +51 ps in T13. It runs from an egress queue register to
+the enable of a clock gate in the engine queue. The register sits behind
+six leaf delay buffers (``clkbuf_leaf_delay_173`` to ``_178``, 165 ps at
+SS), since the leaf balance delays early groups of registers to the latest
+one, while the gate's own clock pin hangs on an undelayed leaf and is
+clocked 231 ps before the register. The balance counts register clock pins
+only, so clock gates stay early; this is left for a later run.
+
+.. code-block:: text
+
+   336.6 ^ clkbuf_leaf_43_clk/Y (BUFx8)
+   502.0 ^ clkbuf_leaf_delay_178/Y (BUFx4)         six delay buffers
+   502.5 ^ u_egress/g_bank[2].u_queue/stored[0]/CLK
+  1176.1   data arrival time (ENA of u_engine_queue/g_entry[7].u_gate.u_icg)
+  1271.0 ^ u_egress/u_engine_queue/g_entry[7].u_gate.u_icg/CLK
+    14.6   slack (MET)

@@ -111,7 +111,10 @@ Open:
 - Setup at the top fell from +52 ps (T12) to +14.6 ps (T15), at the enable
   of the engine queue's clock gates in the egress, and partition-edge skew
   rose from 22.8 to 38.7 ps at SS against 40 ps, with twice the leaf delay
-  buffers of T13. Both pass, with little margin; the cause is not yet read.
+  buffers of T13. Both pass with little margin. The worst setup path's
+  register sits behind six leaf delay buffers while the clock gate that it
+  feeds is clocked 231 ps earlier, because the leaf balance counts register
+  clock pins only (runs/top_route.rst); that is not yet changed.
 - The bank is far below its size estimate (see
   [runs/sizing.rst](runs/sizing.rst)); the planned sizes were reset from the
   first synthesis (doc/plan.rst) without adding or removing logic.
