@@ -399,7 +399,7 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
    * - T15
      - 007e7c9 (flow), signed off at d5b2890
      - ``banting_dir``
-     - whole sign-off: every check passes (run 1 FAIL only on its record of T12's figures and a stale pending row); crossings on M7, 0 closing repeaters
+     - whole sign-off: SIGNOFF PASS in the second run (--record); the first FAIL only on its record of T12's figures and a stale pending row; crossings on M7, 0 closing repeaters
      - +14.6 ps at SS (sign-off 0.014577 ns)
      - 0
      - +9.9 ps at FF (sign-off)

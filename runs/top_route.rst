@@ -1065,3 +1065,24 @@ only, so clock gates stay early; this is left for a later run.
   1176.1   data arrival time (ENA of u_engine_queue/g_entry[7].u_gate.u_icg)
   1271.0 ^ u_egress/u_engine_queue/g_entry[7].u_gate.u_icg/CLK
     14.6   slack (MET)
+
+T15's sign-off, run twice at d5b2890 and 711f171 on the same databases. The
+first run passed every check but two: its record still held T12's figures
+(setup 52.3 ps, cell area 1,855.1 um2, wire length 179,446 um), and the
+pending row for DRC had nothing left under it. With the row removed and the
+figures recorded (``--record``), the second run says:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed   (VDD 1.33%, VSS 1.23% at the engine)
+   PASS  drc, lvs
+   SIGNOFF PASS banting_dir: 30 passed; not applicable: frozen, antenna, faults, record
+
+The project's own checks on the same data: scan shift through all 15 chains,
+the cell check at floorplan and after routing (SLVT 2.0%), four-state reset,
+flat timing (func +12.5 / +9.9 ps, shift +739.6 / +14.4 ps) and clock skew
+across the partitions' edges (748 pairs, at most 38.7 ps at SS and 21.7 ps
+at FF, limit 40) all pass.
