@@ -1066,7 +1066,9 @@ only, so clock gates stay early; this is left for a later run.
   1271.0 ^ u_egress/u_engine_queue/g_entry[7].u_gate.u_icg/CLK
     14.6   slack (MET)
 
-T15's sign-off, run twice at d5b2890 and 711f171 on the same databases. The
+T15's sign-off ran twice on the same databases, from d5b2890's tree with
+the top's hand-off tables and the emptied pending list that 711f171 then
+committed. The
 first run passed every check but two: its record still held T12's figures
 (setup 52.3 ps, cell area 1,855.1 um2, wire length 179,446 um), and the
 pending row for DRC had nothing left under it. With the row removed and the
