@@ -223,18 +223,31 @@ the engine and the banks, so each station sits where its hop is one cycle.
 A net from the channel to the north strip crosses a bank on about 175 um of
 M7, where no repeater can stand. The route stage drives every signal net
 across the bank row from a BUFx16f beside its driver, and such a net on M7
-extracts at about 2.4 kohm and 18 fF, well within the slew limit. The nets
-that stayed slow ran elsewhere. In the gaps of the bank row the global router
-found every layer free and packed crossings on M3 and M5 (3.8 to 6.0 kohm
-with 30 to 40 fF of coupling in run T7), so those gaps are closed to M3 and
-M5 in global routing. In run T11 about 30 crossings then left the row
-sideways and climbed M3 or M5 in the side regions just past the closed gaps,
-and others jogged along the channel to reach a free M7 track, because many
-fill bits' tracks over their flops meet the M7 straps. A closing ECO stage
-after the ECO round cuts each net still over the limit with a BUFx16f
-halfway along its routed path, where a row lets a cell stand, and repeats
-on the extracted result. Moving the fill bits' tracks clear of the M7
-straps would remove the cause and is not yet done.
+extracts at about 2.4 kohm and 18 fF, well within the slew limit. The
+crossings are therefore planned to stay on M7:
+
+- The M7 straps stand at one phase in every area: their pitch is a fifth of
+  the bank pitch (10.368 um), and the offsets of the core grid, the banks'
+  grid and the engine's grid count from bank 0's west edge. A track that
+  the straps leave free is free from the south edge to the north edge. The
+  gaps between the banks carry strap pairs of their own and count as taken.
+- Station 1's flop for bit i stands over the pin of bit i, with its D and QN
+  pins on free M7 tracks that no other bit uses, a quarter of the bits in
+  each of four rows. Station 2's flop has its D pin on the track of station
+  1's QN pin. ``fill_in[i]`` and ``fill_out[i]`` stand on the tracks of
+  their flops' pins, so a fill pin on the south edge and its partner on the
+  north edge can differ by up to about a micron in x (``handoff/`` gives
+  each one).
+- In global routing the vertical layers under M7 keep no capacity in the
+  gaps of the bank row, nor in a strip 5.184 um wide beside each end of it,
+  and M7 keeps its whole capacity. With the stock 20% reduction on M7,
+  half the fill crossings went round the row's ends on M3 and M5.
+
+The closing stage's census on run T15 found 348 um of M3 and 200 um of M5
+beside the row (5 and 16 nets) and the worst crossing at 302 ps, and the
+stage added no repeater. It stays in the flow for what the plan does not
+cover: it cuts a net still over the limit with a BUFx16f halfway along its
+routed path, and resizes a slow small driver.
 
 The clock reaches station 2 on the same kind of wire. The tree's leaf balance
 therefore reads each clock wire across the row with M7's extracted
@@ -242,13 +255,13 @@ resistance and capacitance per micron, and every other clock wire with M5's
 estimate.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps in its own areas, M7 straps
-of 0.544 um every 10.8 um, and the M8 and M9 mesh of 1.6 um straps every 10 um,
+of 0.544 um every 10.368 um, and the M8 and M9 mesh of 1.6 um straps every 10 um,
 on which the bumps land 50 um apart per rail, staggered by 25 um between the
 rails. M8 and M9 are no thicker than M7 (0.4 ohm a square), so at 25 um the
 engine's ground current ran up to 40 um of M9 to its nearest pad and the top
 read 2.78% of VSS drop (run T10); every 10 um, with the pad rows starting at
-the grid's south edge with VSS, it reads 0.91% on VSS and 1.13% on VDD (run
-T11). Each 16 um pad is centred between two straps of its rail, and
+the grid's south edge with VSS, it reads 1.23% on VSS and 1.33% on VDD (run
+T15). Each 16 um pad is centred between two straps of its rail, and
 ``scripts/bump_sources`` gives sign-off a point every micron along both
 straps under it. The M9 straps are the top's supply pins. A macro grid over each block crosses the block's M6 supply pins
 with M7 straps and joins them to M8. The vias from M6 to M7 use a cut pitch of
