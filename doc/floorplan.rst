@@ -282,6 +282,21 @@ free port that the others leave, so the RTL sets the chain count (bank 2,
 engine 4, top 2 on ``clk`` and 1 on ``ring_clk``). ``reports/scan_chains.txt``
 lists each chain.
 
+At the top, chains stitched by location stepped between registers on
+different clock leaves (gated branches, leaves that the balance delays) and
+crossed the bank row in every column, and the shift paths took about 2,900
+hold buffers. So once the top's tree is built, each ``clk`` chain is
+stitched again, area by area (west region, channel, north strip, east
+region), and inside an area leaf by leaf in falling order of mean clock
+arrival at FF, keeping its first and last flops. A step between leaves then
+reaches a register clocked no later than the one before it, and in run T15
+the shift paths took 1,279 hold buffers.
+
+The top's flow SDC leaves ``scan_en`` free and bounds it at 3 ns, the shift
+mode's input delay, so that repair sees the shift paths. Both partitions'
+flow SDCs give it the 600 ps budget of every partition port, the stricter of
+the two, so that one constraint set serves every placement.
+
 The partitions' flow SDC times the scan enable at speed, with 600 ps of input
 delay. The placer's own buffering strung its 2,000 or more loads into a chain of 30
 buffers, 766 ps short, so the global stage removes those buffers and builds a
