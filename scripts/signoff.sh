@@ -8,8 +8,9 @@ failed=()
 summary=()
 
 # BUILD
-# Every level to GDS, the partitions with their routed views first.
-if ! make final-banting_dir; then
+# Every level to GDS, the partitions with their routed views first. The two
+# partitions are independent, so they are built side by side.
+if ! make -j 2 final-banting_dir; then
   echo "signoff: the build stopped, nothing was judged"
   exit 1
 fi
@@ -22,18 +23,35 @@ if ! make handoff; then
 fi
 
 # SIGN-OFF
-# The partitions first, since the top's levels check reads their runs.
-for level in $levels; do
-  log=build/signoff/$level.log
-  mkdir -p build/signoff
-  signoff run "signoff/$level.toml" -j "$jobs" > "$log" 2>&1
-  verdict=$(tail -n 1 "$log")
-  summary+=("$level: $verdict")
-  case "$verdict" in
+# The partitions side by side, then the top, since the top's levels check
+# reads the partitions' runs. RELEASE=1 judges the release bars as well.
+release=()
+if [ "${RELEASE:-0}" = 1 ]; then
+  release=(--release)
+fi
+mkdir -p build/signoff
+judge() {
+  local level=$1
+  local level_jobs=$2
+  signoff run "signoff/$level.toml" -j "$level_jobs" "${release[@]}" > "build/signoff/$level.log" 2>&1
+}
+verdict() {
+  local level=$1
+  local last
+  last=$(tail -n 1 "build/signoff/$level.log")
+  summary+=("$level: $last")
+  case "$last" in
     "SIGNOFF PASS"*) ;;
     *) failed+=("$level sign-off") ;;
   esac
-done
+}
+judge dir_bank $((jobs - 1)) &
+judge inv_engine $((jobs - 1)) &
+wait
+verdict dir_bank
+verdict inv_engine
+judge banting_dir "$jobs"
+verdict banting_dir
 
 # OWN CHECKS
 # What the command does not judge: scan shift through every chain, the

@@ -133,7 +133,7 @@ Icarus Verilog, KLayout, the ASAP7 platform of OpenROAD-flow-scripts under
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's source checks (lock, design, bench, mutants, coverage) at every level, both partitions through placement with their views, the top through synthesis, `signoff run --early` at every level, the floorplan and scan check, the four-state reset simulation, the cell check and the scan shift on the placed bank, each also on its bad input |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at every level and the project's own checks (`scripts/signoff.sh`); hours |
+| `make signoff` | every level from a clean checkout to GDS (the two partitions side by side), the hand-off views, then `signoff run` at the partitions side by side and at the top, and the project's own checks (`scripts/signoff.sh`); hours. `make signoff RELEASE=1` runs `signoff run --release` in place of `signoff run` |
 | `make place`, `make final-LEVEL`, `make views-final-LEVEL` | the flow to placement, to the final database, netlist, SPEF and GDS, and the routed block's views; a stage reruns only when its inputs' content changes |
 | `make model` | the Murphi models of the protocol and the bank pipeline (outside CI) |
 | `scripts/scan_shift LEVEL`, `scripts/four_state`, `scripts/check_cells LEVEL DB`, `scripts/flat_timing`, `scripts/clock_skew` | the project's own checks |
