@@ -319,6 +319,17 @@ line. The transaction completes once its snoop has left the snoop port and the
 count has reached zero, in any order. Completion sends the grant on the response
 port and writes the final state into the directory.
 
+A transaction is ready to complete from the cycle after both have happened.
+The slice completes at most one transaction a cycle, taking the banks in round
+robin. Inside a bank, ready transactions complete in round-robin order of their
+index: after index i completes, the next is the ready transaction with the
+lowest index above i, else the ready one with the lowest index (after
+``rst_n``, the lowest). A ready transaction therefore waits for at most one
+completion of each other transaction of its bank. While ``resp_ready`` is low,
+the slice holds at most ten grants of completed transactions (eight in the
+response queue of the completions and two in the port buffer), and further
+completions wait until the port takes beats.
+
 An acknowledgment whose id is not in flight, or one more than the count still
 expects, sets a sticky error bit (see Control ring) and is otherwise ignored;
 the count stays at zero.

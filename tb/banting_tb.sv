@@ -2320,6 +2320,90 @@ module banting_tb;
     return make_line(bank, 64 + index, 16'h310);
   endfunction
 
+  // COMPLETION ORDER INSIDE EACH BANK
+  // While the port is stopped the slice completes up to ten grants, some of
+  // them before every transaction is ready, so the order is checked after them.
+  localparam int COMPLETIONS_HELD = 10;
+
+  typedef struct {
+    longint cycle;
+    int id;
+  } completion_grant_t;
+
+  function automatic int round_robin_index(bit [IDS_PER_BANK-1:0] ready, int last);
+    for (int index = last + 1; index < IDS_PER_BANK; index++) begin
+      if (ready[index]) begin
+        return index;
+      end
+    end
+    for (int index = 0; index < IDS_PER_BANK; index++) begin
+      if (ready[index]) begin
+        return index;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic completion_round_robin(input longint since);
+    completion_grant_t grants [$];
+    bit [IDS_PER_BANK-1:0] waiting [BANKS];
+    int last [BANKS];
+    int checked;
+    int wrong;
+
+    // IDS FROM THE SNOOPS
+    foreach (waiting[b]) begin
+      waiting[b] = '0;
+      last[b] = -1;
+    end
+    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+      completion_grant_t grant;
+      int line;
+      line = contention_line(i);
+      grant.cycle = response_cycle(8 + i, line);
+      if (!snoop_seen.exists(line) || snoop_seen[line] < since || grant.cycle < since) begin
+        fail($sformatf("completion round robin: no snoop or no grant for %s", line_name(line)));
+        continue;
+      end
+      grant.id = snoop_id[line];
+      if (grant.id / IDS_PER_BANK != i % BANKS) begin
+        fail($sformatf("completion round robin: id %0d for %s of bank %0d", grant.id, line_name(line), i % BANKS));
+      end
+      waiting[grant.id / IDS_PER_BANK][grant.id % IDS_PER_BANK] = 1;
+      grants.push_back(grant);
+    end
+    grants.sort() with (item.cycle);
+
+    // ORDER OF THE GRANTS AT THE PORT
+    checked = 0;
+    wrong = 0;
+    foreach (grants[j]) begin
+      int bank;
+      int index;
+      int expected;
+      bank = grants[j].id / IDS_PER_BANK;
+      index = grants[j].id % IDS_PER_BANK;
+      if (j >= COMPLETIONS_HELD && last[bank] >= 0) begin
+        expected = round_robin_index(waiting[bank], last[bank]);
+        checked++;
+        if (index != expected) begin
+          wrong++;
+          if (wrong <= 3) begin
+            fail($sformatf("completion round robin: grant %0d (port cycle %0d) is id %0d, index %0d of bank %0d after index %0d, expected index %0d",
+                           j, grants[j].cycle, grants[j].id, index, bank, last[bank], expected));
+          end
+        end
+      end
+      waiting[bank][index] = 0;
+      last[bank] = index;
+    end
+    if (checked < CONTENTION_TRANSACTIONS - COMPLETIONS_HELD - BANKS) begin
+      fail($sformatf("completion round robin: only %0d grants checked", checked));
+    end
+    $display("completion round robin: %0d of %0d grants checked against the order inside their bank, %0d out of order",
+             checked, grants.size(), wrong);
+  endtask
+
   task automatic egress_round_robin();
     egress_beat_t beats [$];
     int total [EGRESS_SOURCES];
@@ -2327,6 +2411,10 @@ module banting_tb;
     int window_end;
     int waited;
     int wrong;
+    longint start;
+    longint drained;
+
+    start = cycle;
 
     // TRANSACTIONS WAITING FOR THEIR ACKNOWLEDGMENTS
     for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
@@ -2357,7 +2445,20 @@ module banting_tb;
     end
     tick(40);
     cores.ack_hold = 0;
-    tick(60);
+    waited = 0;
+    while (cores.acks.size() > 0 && waited < 60) begin
+      tick(1);
+      waited++;
+    end
+    drained = cycle;
+    tick(60 - waited);
+
+    // A transaction is ready at most COMPLETION_CYCLES after its last
+    // acknowledgment, and every one must be ready before the port resumes.
+    if (cores.acks.size() > 0 || cycle - drained < COMPLETION_CYCLES) begin
+      fail($sformatf("egress round robin: %0d acknowledgments left, last lane cycle %0d, port resumes in %0d",
+                     cores.acks.size(), drained, cycle));
+    end
     resp_mode = 0;
     settle("egress round robin");
 
@@ -2421,6 +2522,7 @@ module banting_tb;
     end
     $display("egress round robin: %0d responses under full contention from %0d sources, %0d runs of %0d without every source",
              window_end - PORT_BUFFER + 1, EGRESS_SOURCES, wrong, EGRESS_SOURCES);
+    completion_round_robin(start);
   endtask
 
   // READIES TOGGLING
