@@ -2324,6 +2324,7 @@ module banting_tb;
   // While the port is stopped the slice completes up to ten grants, some of
   // them before every transaction is ready, so the order is checked after them.
   localparam int COMPLETIONS_HELD = 10;
+  localparam int LOWER_ACK_DELAY = 12;           // cycles between the upper and lower halves
 
   typedef struct {
     longint cycle;
@@ -2349,6 +2350,7 @@ module banting_tb;
     bit [IDS_PER_BANK-1:0] waiting [BANKS];
     int last [BANKS];
     int checked;
+    int wrapped;
     int wrong;
 
     // IDS FROM THE SNOOPS
@@ -2376,6 +2378,7 @@ module banting_tb;
 
     // ORDER OF THE GRANTS AT THE PORT
     checked = 0;
+    wrapped = 0;
     wrong = 0;
     foreach (grants[j]) begin
       int bank;
@@ -2386,6 +2389,9 @@ module banting_tb;
       if (j >= COMPLETIONS_HELD && last[bank] >= 0) begin
         expected = round_robin_index(waiting[bank], last[bank]);
         checked++;
+        if (index < last[bank]) begin
+          wrapped++;
+        end
         if (index != expected) begin
           wrong++;
           if (wrong <= 3) begin
@@ -2400,12 +2406,17 @@ module banting_tb;
     if (checked < CONTENTION_TRANSACTIONS - COMPLETIONS_HELD - BANKS) begin
       fail($sformatf("completion round robin: only %0d grants checked", checked));
     end
-    $display("completion round robin: %0d of %0d grants checked against the order inside their bank, %0d out of order",
-             checked, grants.size(), wrong);
+    if (wrapped == 0) begin
+      fail("completion round robin: no checked grant wraps to a lower index");
+    end
+    $display("completion round robin: %0d of %0d grants checked against the order inside their bank, %0d wrap to a lower index, %0d out of order",
+             checked, grants.size(), wrapped, wrong);
   endtask
 
   task automatic egress_round_robin();
     egress_beat_t beats [$];
+    ack_t upper_acks [$];
+    ack_t lower_acks [$];
     int total [EGRESS_SOURCES];
     int seen [EGRESS_SOURCES];
     int window_end;
@@ -2444,6 +2455,36 @@ module banting_tb;
       end
     end
     tick(40);
+
+    // UPPER HALF OF EACH BANK FIRST
+    // The upper half of each bank's held ids goes on the lanes first and the
+    // lower half LOWER_ACK_DELAY cycles later. Each bank then starts completing
+    // in the middle of its ids, and the round robin must later wrap to the lowest.
+    foreach (cores.acks[k]) begin
+      ack_t ack;
+      int same;
+      int below;
+      ack = cores.acks[k];
+      same = 0;
+      below = 0;
+      foreach (cores.acks[n]) begin
+        if (cores.acks[n].id / IDS_PER_BANK == cores.acks[k].id / IDS_PER_BANK) begin
+          same++;
+          if (cores.acks[n].id < cores.acks[k].id) begin
+            below++;
+          end
+        end
+      end
+      if (2 * below >= same) begin
+        ack.due = cycle;
+        upper_acks.push_back(ack);
+      end
+      else begin
+        ack.due = cycle + LOWER_ACK_DELAY;
+        lower_acks.push_back(ack);
+      end
+    end
+    cores.acks = {upper_acks, lower_acks};
     cores.ack_hold = 0;
     waited = 0;
     while (cores.acks.size() > 0 && waited < 60) begin
