@@ -2331,6 +2331,15 @@ module banting_tb;
     int id;
   } completion_grant_t;
 
+  typedef struct {
+    int core;
+    int line;
+  } transaction_t;
+
+  // Ids at which a wrong bit in the mask of ids above the last grant would
+  // have changed a checked grant
+  bit [IDS_PER_BANK-1:0] above_checked [BANKS];
+
   function automatic int round_robin_index(bit [IDS_PER_BANK-1:0] ready, int last);
     for (int index = last + 1; index < IDS_PER_BANK; index++) begin
       if (ready[index]) begin
@@ -2345,7 +2354,7 @@ module banting_tb;
     return -1;
   endfunction
 
-  task automatic completion_round_robin(input longint since);
+  task automatic completion_round_robin(input transaction_t transactions [$], input longint since);
     completion_grant_t grants [$];
     bit [IDS_PER_BANK-1:0] waiting [BANKS];
     int last [BANKS];
@@ -2358,18 +2367,18 @@ module banting_tb;
       waiting[b] = '0;
       last[b] = -1;
     end
-    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+    foreach (transactions[i]) begin
       completion_grant_t grant;
       int line;
-      line = contention_line(i);
-      grant.cycle = response_cycle(8 + i, line);
+      line = transactions[i].line;
+      grant.cycle = response_cycle(transactions[i].core, line);
       if (!snoop_seen.exists(line) || snoop_seen[line] < since || grant.cycle < since) begin
         fail($sformatf("completion round robin: no snoop or no grant for %s", line_name(line)));
         continue;
       end
       grant.id = snoop_id[line];
-      if (grant.id / IDS_PER_BANK != i % BANKS) begin
-        fail($sformatf("completion round robin: id %0d for %s of bank %0d", grant.id, line_name(line), i % BANKS));
+      if (grant.id / IDS_PER_BANK != line % BANKS) begin
+        fail($sformatf("completion round robin: id %0d for %s of bank %0d", grant.id, line_name(line), line % BANKS));
       end
       waiting[grant.id / IDS_PER_BANK][grant.id % IDS_PER_BANK] = 1;
       grants.push_back(grant);
@@ -2392,6 +2401,20 @@ module banting_tb;
         if (index < last[bank]) begin
           wrapped++;
         end
+
+        // IDS THE GRANT DEPENDS ON
+        // A waiting id below the last grant would be taken if its above bit
+        // were wrongly set. The expected id after a gap from a lower group,
+        // or from the first id of its own group, would be passed over if its
+        // bit were wrongly clear, provided another id waits.
+        for (int k = 0; k < last[bank]; k++) begin
+          if (waiting[bank][k] && k != expected) begin
+            above_checked[bank][k] = 1;
+          end
+        end
+        if (expected > last[bank] && last[bank] <= expected / 4 * 4 && $countones(waiting[bank]) > 1) begin
+          above_checked[bank][expected] = 1;
+        end
         if (index != expected) begin
           wrong++;
           if (wrong <= 3) begin
@@ -2403,7 +2426,7 @@ module banting_tb;
       waiting[bank][index] = 0;
       last[bank] = index;
     end
-    if (checked < CONTENTION_TRANSACTIONS - COMPLETIONS_HELD - BANKS) begin
+    if (checked < transactions.size() - COMPLETIONS_HELD - BANKS) begin
       fail($sformatf("completion round robin: only %0d grants checked", checked));
     end
     if (wrapped == 0) begin
@@ -2414,6 +2437,7 @@ module banting_tb;
   endtask
 
   task automatic egress_round_robin();
+    transaction_t contention [$];
     egress_beat_t beats [$];
     ack_t upper_acks [$];
     ack_t lower_acks [$];
@@ -2563,12 +2587,200 @@ module banting_tb;
     end
     $display("egress round robin: %0d responses under full contention from %0d sources, %0d runs of %0d without every source",
              window_end - PORT_BUFFER + 1, EGRESS_SOURCES, wrong, EGRESS_SOURCES);
-    completion_round_robin(start);
+    for (int i = 0; i < CONTENTION_TRANSACTIONS; i++) begin
+      contention.push_back('{core: 8 + i, line: contention_line(i)});
+    end
+    completion_round_robin(contention, start);
+  endtask
+
+  // EVERY ID OF EVERY BANK
+  // All 128 ids are in flight at once and complete in three waves, by the
+  // position of each index in its group of four: the last position, then the
+  // second, then the first and third together. The ids of the other waves
+  // are not ready, so the checked grants step over gaps at every group. Three
+  // ids of each bank and wave go on the lanes first to fill the held grants
+  // and to place the round robin, in the middle of the wave in the first
+  // round and at its top in the second.
+  localparam int LEAD_ACK_DELAY = 40;            // cycles between the leading ids and the rest of a wave
+  localparam int LEADS_PER_BANK = 3;
+  localparam int WAVES = 3;
+
+  function automatic int every_id_line(int round, int bank, int index);
+    return make_line(bank, 20 + index, 16'h320 + round);
+  endfunction
+
+  function automatic int every_id_wave(int index);
+    case (index % 4)
+      3: return 0;
+      1: return 1;
+      default: return 2;
+    endcase
+  endfunction
+
+  // Rank of an index among the indices of its wave
+  function automatic int every_id_rank(int index);
+    return every_id_wave(index) == 2 ? index / 2 : index / 4;
+  endfunction
+
+  function automatic bit every_id_lead(int round, int index);
+    int size;
+    int first;
+    size = every_id_wave(index) == 2 ? IDS_PER_BANK / 2 : IDS_PER_BANK / 4;
+    first = round == 0 ? size / 2 - LEADS_PER_BANK + 1 : size - LEADS_PER_BANK;
+    return every_id_rank(index) >= first && every_id_rank(index) < first + LEADS_PER_BANK;
+  endfunction
+
+  task automatic every_id_round_robin();
+    int covered;
+
+    foreach (above_checked[b]) begin
+      above_checked[b] = '0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      transaction_t started [$];
+      ack_t held [$];
+      longint since;
+      int waited;
+      since = cycle;
+
+      // HOLDERS
+      for (int index = 0; index < IDS_PER_BANK; index++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          void'(send((b * IDS_PER_BANK + index) % CORES, every_id_line(round, b, index), OP_READ_EXCLUSIVE));
+        end
+      end
+      settle("every id holders");
+
+      // EVERY ID IN FLIGHT
+      // Requests to one bank are eight cycles apart, so its four snoop
+      // entries never fill. A request that still got retry is sent again.
+      cores.ack_hold = 1;
+      for (int attempt = 0; attempt < 3; attempt++) begin
+        for (int index = 0; index < IDS_PER_BANK; index++) begin
+          for (int b = 0; b < BANKS; b++) begin
+            int line;
+            int requester;
+            line = every_id_line(round, b, index);
+            requester = (b * IDS_PER_BANK + index + CORES / 2) % CORES;
+            if (attempt == 0 || last_op(requester, line) == RESP_RETRY) begin
+              void'(send(requester, line, OP_READ_EXCLUSIVE));
+              tick(2);
+            end
+          end
+        end
+        tick(40);
+      end
+      for (int index = 0; index < IDS_PER_BANK; index++) begin
+        for (int b = 0; b < BANKS; b++) begin
+          int line;
+          line = every_id_line(round, b, index);
+          if (snoop_seen.exists(line) && snoop_seen[line] >= since) begin
+            started.push_back('{core: (b * IDS_PER_BANK + index + CORES / 2) % CORES, line: line});
+          end
+        end
+      end
+      waited = 0;
+      while (cores.acks.size() < started.size() && waited < 200) begin
+        tick(1);
+        waited++;
+      end
+      if (started.size() != OUTSTANDING || cores.acks.size() != OUTSTANDING) begin
+        fail($sformatf("every id round robin: %0d transactions started and %0d acknowledgments held, expected %0d",
+                       started.size(), cores.acks.size(), OUTSTANDING));
+      end
+      held = cores.acks;
+      cores.acks.delete();
+      resp_mode = 3;
+      tick(2);
+
+      for (int wave = 0; wave < WAVES; wave++) begin
+        transaction_t members [$];
+        ack_t leads [$];
+        ack_t rest [$];
+        longint released;
+        longint drained;
+
+        // LEADING IDS, THEN THE REST OF THE WAVE
+        released = cycle;
+        foreach (held[k]) begin
+          ack_t ack;
+          int index;
+          ack = held[k];
+          index = ack.id % IDS_PER_BANK;
+          if (every_id_wave(index) != wave) begin
+            continue;
+          end
+          if (every_id_lead(round, index)) begin
+            ack.due = cycle;
+            leads.push_back(ack);
+          end
+          else begin
+            ack.due = cycle + LEAD_ACK_DELAY;
+            rest.push_back(ack);
+          end
+        end
+        cores.acks = {leads, rest};
+        cores.ack_hold = 0;
+        waited = 0;
+        while (cores.acks.size() > 0 && waited < LEAD_ACK_DELAY + 20) begin
+          tick(1);
+          waited++;
+        end
+        drained = cycle;
+        tick(COMPLETION_CYCLES + 2);
+        if (cores.acks.size() > 0) begin
+          fail($sformatf("every id round robin: round %0d wave %0d has %0d acknowledgments left, last lane cycle %0d",
+                         round, wave, cores.acks.size(), drained));
+        end
+
+        // GRANTS OF THE WAVE
+        foreach (started[i]) begin
+          if (snoop_id.exists(started[i].line) && every_id_wave(snoop_id[started[i].line] % IDS_PER_BANK) == wave) begin
+            members.push_back(started[i]);
+          end
+        end
+        resp_mode = 0;
+        foreach (members[i]) begin
+          wait_response(members[i].core, members[i].line, released, 400, "every id round robin");
+          if (last_op(members[i].core, members[i].line) != RESP_GRANT_EXCLUSIVE) begin
+            fail($sformatf("every id round robin: core %0d got %0d for %s", members[i].core,
+                           last_op(members[i].core, members[i].line), line_name(members[i].line)));
+          end
+        end
+        completion_round_robin(members, since);
+        resp_mode = 3;
+        tick(2);
+      end
+      resp_mode = 0;
+      settle("every id round robin");
+    end
+
+    // EVERY ID SHOWN
+    // Each index of positions 1 to 3 in its group must have decided some
+    // checked grant, since those are where the above mask is built by
+    // position within the group.
+    covered = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int index = 0; index < IDS_PER_BANK; index++) begin
+        if (index % 4 == 0) begin
+          continue;
+        end
+        if (above_checked[b][index]) begin
+          covered++;
+        end
+        else begin
+          fail($sformatf("every id round robin: index %0d of bank %0d decided no checked grant", index, b));
+        end
+      end
+    end
+    $display("every id round robin: %0d of %0d ids at positions 1 to 3 of their groups decided a checked grant",
+             covered, BANKS * IDS_PER_BANK * 3 / 4);
   endtask
 
   // READIES TOGGLING
   task automatic test_ready_toggle();
     egress_round_robin();
+    every_id_round_robin();
     make_pool(3, 10, 0);
     reserved_percent = 2;
     cores.delivery_jitter = 1;
