@@ -6,17 +6,15 @@ built in ASAP7 for 1.0 GHz. The chip carries 32 slices, each placed as one
 hard macro with its own power mesh on M8 and M9. These notes give what chip
 integration must provide around a slice and where the views for it are.
 
-Top figures are from run T12, the latest top run recorded in
-``runs/runs.rst``. The top's pins and the figures that follow from them will
-be renewed by the run after it, whose hand-off tables replace the ones quoted
-here. Partition figures are from runs R5 (``dir_bank``) and E7
-(``inv_engine``). Every timing figure rests on the typical-only SRAM views
-with 10% derates, so it is an estimate.
+Every figure here is from run C1, the release build of all three levels from
+a clean checkout (``runs/release.rst``), and the tables in ``handoff/`` are
+its own. Every timing figure rests on the typical-only SRAM views with 10%
+derates, so it is an estimate.
 
 Placement
 ---------
 
-The slice is a rectangle of 277.020 x 230.850 um (run T12), with every pin on
+The slice is a rectangle of 277.020 x 230.850 um, with every pin on
 its boundary. It is placed in R0 only. The pin sides, the fill bus's bit
 order, the bump plan and the static IR figures all hold for that
 orientation, and a mirrored slice would put the NoC pins away from the router
@@ -59,12 +57,13 @@ leaves on the north edge, in its bit order, two ``clk`` cycles later. The two
 stations that carry it have no reset and no ready, so the bus passes during
 either reset.
 
-Both pin rows are on M7, bit 0 at the west. In run T12 ``fill_in`` runs from
-x = 36.368 um (bit 0) to 240.464 um (bit 271) and ``fill_out`` from 36.688 um
-to 240.720 um. The pins follow M7 tracks that are clear of the slice's M7
-supply straps, so their pitch varies, and a ``fill_out`` bit stands between
-0.96 um west and 0.32 um east of its ``fill_in`` bit (within 0.32 um for 262
-of the 272 bits). A block abutted on either edge therefore meets the bus only
+Both pin rows are on M7, bit 0 at the west. ``fill_in`` runs from
+x = 36.368 um (bit 0) to 240.400 um (bit 271) and ``fill_out`` from 37.712 um
+to 242.320 um. The pins and both stations' flops sit on M7 tracks that are
+clear of the slice's M7 supply straps and of the gaps between the banks, in
+bit order, so the pitch varies, and a ``fill_out`` bit stands between
+0.704 um and 3.136 um east of its ``fill_in`` bit (1.920 um for 145 of the
+272 bits). A block abutted on either edge therefore meets the bus only
 where its own pins follow the pin file, and otherwise the chip joins each bit
 with a short M7 jog at the seam. The bus is budgeted at 400 ps of input and
 of output delay (see Port timing).
@@ -97,19 +96,19 @@ levels because their drops add:
      - 1.0%
      - its M6 supply pins
      - 0.23%
-     - R5
+     - C1
    * - ``inv_engine``
      - 1.0%
      - its M6 supply pins
      - 0.66%
-     - E7
+     - C1
    * - ``banting_dir``
      - 2.0%
      - the bumps on M9
-     - VDD 1.13% (7.9 mV), VSS 0.91% (6.4 mV)
-     - T11 (passes again in T12)
+     - VDD 1.33% (9.3 mV), VSS 1.23% (8.6 mV)
+     - C1
 
-The whole slice draws 112.6 mW at TT (run T12).
+The whole slice draws 112.3 mW at TT in the workload run's activity.
 
 Clocks
 ------
@@ -121,8 +120,7 @@ so the chip needs no relation between the two. In scan shift both run at
 
 Port delays count from the mean clock arrival at the slice's registers, so
 the chip's clock tree balances the slice's ``clk`` pin against that mean.
-Insertion delay from each clock pin to the registers (run T12, top registers
-only):
+Insertion delay from each clock pin to the top's registers:
 
 .. list-table::
    :header-rows: 1
@@ -136,32 +134,32 @@ only):
    * - ``clk``
      - SS
      - 2,142
-     - 381.0
-     - 401.7
-     - 421.9
+     - 435.4
+     - 460.6
+     - 490.7
    * - ``clk``
      - FF
      - 2,142
-     - 225.1
-     - 244.0
-     - 262.5
+     - 252.1
+     - 273.2
+     - 301.9
    * - ``ring_clk``
      - SS
      - 38
-     - 70.2
-     - 70.6
-     - 70.9
+     - 61.5
+     - 62.6
+     - 63.6
    * - ``ring_clk``
      - FF
      - 38
-     - 39.5
-     - 39.9
-     - 40.3
+     - 35.0
+     - 36.3
+     - 37.3
 
-The partitions' registers hang on a trunk of their own. In T12 the clock
-reaches their pins at 222.5 to 227.0 ps at SS (203.4 ps for the engine), and
-their own trees add a mean of 214.4 ps in the bank (R5) and 239.8 ps in the
-engine (E7). ``clocks.tsv`` of each level holds these figures at SS and FF.
+The partitions' registers hang on a trunk of their own. The clock reaches
+the banks' pins at 280.6 to 285.5 ps at SS and the engine's at 265.3 ps, and
+their own trees add a mean of 214.4 ps in the bank and 239.8 ps in the
+engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
 
 Resets
 ------
@@ -325,7 +323,7 @@ data, so a chain with an odd length delivers its data inverted at
      - 38
      - no
 
-The lengths are from run T12 on the partitions of R5 and E7. A full load of
+A full load of
 the longest chain takes 1,071 shift cycles. ``scan_chains.tsv`` gives each
 chain's ports, clock and length, and ``scan_order.tsv`` every flop's position,
 position 1 being the flop that ``scan_in`` feeds.

@@ -418,3 +418,14 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - DRC and LVS pass
      - 1,620.0 (bank), 3,487.1 (engine) (sign-off)
      - `partitions <route_partitions.rst>`_
+   * - C1
+     - fae2248 (build), 66ee70a (sign-off)
+     - all three levels
+     - release build from a clean checkout, ``make signoff RELEASE=1``: SIGNOFF PASS at every level, every own check passes
+     - +18.3 (bank), +10.5 (engine), +14.6 (top) (sign-off)
+     - 0
+     - +11.2, +13.4, +9.9 ps at FF (sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 1,620.0 (bank), 3,487.1 (engine), 1,737.3 std (top) (sign-off)
+     - `release <release.rst>`_

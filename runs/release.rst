@@ -1,0 +1,192 @@
+Release build C1
+================
+
+C1 rebuilds all three levels from a clean checkout and signs them off in one
+``make signoff RELEASE=1``, which runs ``signoff run --release`` at each
+level. The checkout began at fae2248 with an empty ``build/``. It was moved
+to 66ee70a before ``make signoff`` started. The commits in between change
+only the testbench, the interface notes, the README and
+``scripts/signoff.sh``, none of which is an input of a flow stage, and make
+found every stage up to date by the digests of its inputs.
+
+.. code-block:: text
+
+   make -j 2 final-banting_dir    02:08:21 to 05:05:21   (fae2248)
+   make handoff                   05:05:21 to 05:09:07
+   make signoff RELEASE=1         05:10:51 to 05:53:39   (66ee70a)
+
+Wall-clock time of each level, eight threads a level, the two partitions side
+by side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Stages
+     - Wall clock
+     - Longest stages
+   * - ``dir_bank``
+     - synthesis to routed views
+     - 62 min
+     - detailed route 37 min, ECO round 21 min
+   * - ``inv_engine``
+     - synthesis to routed views
+     - 60 min
+     - detailed route 30 min, ECO round 20 min
+   * - ``banting_dir``
+     - floorplan to GDS, after both partitions' views
+     - 115 min
+     - closing stage 46 min, detailed route 34 min, ECO round 28 min
+   * - hand-off views
+     - every level
+     - 4 min
+     - --
+   * - sign-off
+     - hand-off views again, the partitions side by side, the top, the own checks
+     - 43 min
+     - top 25 min, partitions 9 min, own checks 5 min
+
+Reproduction
+------------
+
+The rebuilt databases equal those that were signed off before. Each level's
+synthesized netlist, the partitions' routed timing views and abstracts, and
+the top's clock-tree database are the same bytes as in runs R5, E7 and T15,
+and every level's final SPEF differs from theirs only in its date line. The
+hand-off tables that ``make handoff`` wrote equal the committed ones under
+``handoff/`` apart from their first line, which names the build folder.
+
+Sign-off
+--------
+
+``signoff run signoff/LEVEL.toml --release`` at each level, the last lines of
+``build/signoff/LEVEL.log``:
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_bank: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS inv_engine: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS banting_dir: 30 passed; not applicable: lock, frozen, antenna, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dir_bank``
+     - ``inv_engine``
+     - ``banting_dir``
+   * - Setup slack at SS (ns)
+     - 0.018286
+     - 0.010526
+     - 0.014577
+   * - Hold slack at FF (ns)
+     - 0.011211
+     - 0.013398
+     - 0.009873
+   * - Static IR drop, VDD / VSS
+     - 0.211% / 0.231% (limit 1%)
+     - 0.625% / 0.659% (limit 1%)
+     - 1.335% / 1.226% (limit 2%)
+   * - Port skew at SS, ``clk``
+     - --
+     - --
+     - 30.1 ps (limit 50)
+   * - Register clock slew at TT
+     - --
+     - --
+     - 55.3 ps (limit 60)
+   * - Power at TT (mW)
+     - 22.6
+     - 13.2
+     - 112.3
+   * - Die area (um2), goal
+     - 8,479.5 (8,480)
+     - 6,469.9 (6,470)
+     - 63,950 (63,951)
+   * - Wire length (um)
+     - 87,900
+     - 169,270
+     - 164,970
+
+Every figure lies within the record of ``runs/signoff.csv``, which was not
+renewed. The lock check says N/A inside the release checkout, because no lock
+folder stands beside it; ``signoff lock`` in the project's tree at the same
+configuration said ``LOCK PASS`` (0 of 3 locked files missing or changed).
+
+Own checks
+----------
+
+``scripts/signoff.sh`` ran them on the same build after the three sign-off
+runs, and every one passed:
+
+.. code-block:: text
+
+   scan_shift: PASS banting_dir: 15 chains shifted 1471 times at 100 MHz with scan_en high
+   scan_shift: PASS dir_bank: 2 chains shifted 1454 times at 100 MHz with scan_en high
+   scan_shift: PASS inv_engine: 4 chains shifted 1252 times at 100 MHz with scan_en high
+   FOUR-STATE PASS: 13068 samples, every checked output known after reset
+   FLAT TIMING PASS
+   CLOCK SKEW PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Flat timing, ``func``
+     - setup +12.5 ps at SS, hold +9.9 ps at FF
+   * - Flat timing, ``shift``
+     - setup +739.6 ps, hold +14.4 ps
+   * - Skew across partition edges
+     - 748 pairs, 0 over 40 ps; at most 38.7 ps at SS (``u_reset`` to ``u_bank2``) and 21.7 ps at FF
+   * - Utilization at the floorplan
+     - bank 51.9%, engine 53.8% (targets 52% and 54%); after route 55.3% and 61.7%
+   * - SLVT after route
+     - bank 3.4%, engine 4.6%, top 2.0% of cells (limit 32%)
+
+Mutants
+-------
+
+The bench at 66ee70a checks the order of completions inside each bank
+(``test=ready_toggle``), as the interface notes now state it. The two
+survivors of the earlier runs, both at the completion round robin of
+``rtl/engine_completion.sv`` line 99, are caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``dir_bank``
+     - 30 of 30 (1 more proved equivalent)
+     - 20 of 20
+     - none
+   * - ``inv_engine``
+     - 29 of 30
+     - 20 of 20
+     - the sent-queue clock gate (its clock pin inverted)
+   * - ``banting_dir``
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The engine's survivor is the clock gate of the sent queue. Its gated clock
+is seen only inside the slice, so the bind probes of
+``tb/sent_queue_binds.sv``, an extra bench, catch it. Sign-off counts an
+extra bench in every run but a release, so here it survives, within the
+bars.
+
+Not run or left open
+--------------------
+
+- Antennas are not judged: the kit has no antenna rules. The partitions'
+  ``levels`` check has no hardened block below it.
+- LVS traces the GDS's metal and vias to the cells' pins, because the kit
+  has no LVS deck, and does not look inside the two partitions at the top.
+- The completion-order check of ``test=ready_toggle`` places its stimulus by
+  the select's groups of four ids, which the bench takes from the RTL; its
+  rule is the interface's.
+- The top's setup margin (+14.6 ps) and partition-edge skew (38.7 ps against
+  40) pass with little to spare; their cause is in the ``top`` record (T15).
