@@ -2436,6 +2436,28 @@ module banting_tb;
              checked, grants.size(), wrapped, wrong);
   endtask
 
+  // HELD ACKNOWLEDGMENTS ONTO THE LANES
+  // The first group is due at once and the later one after the delay. The
+  // task returns once the lanes have taken every one, or after the limit.
+  task automatic release_acks(input ack_t first [$], input ack_t later [$], input int delay, input int limit,
+                              output longint drained);
+    int waited;
+    foreach (first[k]) begin
+      first[k].due = cycle;
+    end
+    foreach (later[k]) begin
+      later[k].due = cycle + delay;
+    end
+    cores.acks = {first, later};
+    cores.ack_hold = 0;
+    waited = 0;
+    while (cores.acks.size() > 0 && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+    drained = cycle;
+  endtask
+
   task automatic egress_round_robin();
     transaction_t contention [$];
     egress_beat_t beats [$];
@@ -2447,6 +2469,7 @@ module banting_tb;
     int waited;
     int wrong;
     longint start;
+    longint released;
     longint drained;
 
     start = cycle;
@@ -2500,23 +2523,15 @@ module banting_tb;
         end
       end
       if (2 * below >= same) begin
-        ack.due = cycle;
         upper_acks.push_back(ack);
       end
       else begin
-        ack.due = cycle + LOWER_ACK_DELAY;
         lower_acks.push_back(ack);
       end
     end
-    cores.acks = {upper_acks, lower_acks};
-    cores.ack_hold = 0;
-    waited = 0;
-    while (cores.acks.size() > 0 && waited < 60) begin
-      tick(1);
-      waited++;
-    end
-    drained = cycle;
-    tick(60 - waited);
+    released = cycle;
+    release_acks(upper_acks, lower_acks, LOWER_ACK_DELAY, 60, drained);
+    tick(60 - (drained - released));
 
     // A transaction is ready at most COMPLETION_CYCLES after its last
     // acknowledgment, and every one must be ready before the port resumes.
@@ -2609,6 +2624,10 @@ module banting_tb;
     return make_line(bank, 20 + index, 16'h320 + round);
   endfunction
 
+  function automatic int every_id_requester(int bank, int index);
+    return (bank * IDS_PER_BANK + index + CORES / 2) % CORES;
+  endfunction
+
   function automatic int every_id_wave(int index);
     case (index % 4)
       3: return 0;
@@ -2661,7 +2680,7 @@ module banting_tb;
             int line;
             int requester;
             line = every_id_line(round, b, index);
-            requester = (b * IDS_PER_BANK + index + CORES / 2) % CORES;
+            requester = every_id_requester(b, index);
             if (attempt == 0 || last_op(requester, line) == RESP_RETRY) begin
               void'(send(requester, line, OP_READ_EXCLUSIVE));
               tick(2);
@@ -2675,7 +2694,7 @@ module banting_tb;
           int line;
           line = every_id_line(round, b, index);
           if (snoop_seen.exists(line) && snoop_seen[line] >= since) begin
-            started.push_back('{core: (b * IDS_PER_BANK + index + CORES / 2) % CORES, line: line});
+            started.push_back('{core: every_id_requester(b, index), line: line});
           end
         end
       end
@@ -2711,22 +2730,13 @@ module banting_tb;
             continue;
           end
           if (every_id_lead(round, index)) begin
-            ack.due = cycle;
             leads.push_back(ack);
           end
           else begin
-            ack.due = cycle + LEAD_ACK_DELAY;
             rest.push_back(ack);
           end
         end
-        cores.acks = {leads, rest};
-        cores.ack_hold = 0;
-        waited = 0;
-        while (cores.acks.size() > 0 && waited < LEAD_ACK_DELAY + 20) begin
-          tick(1);
-          waited++;
-        end
-        drained = cycle;
+        release_acks(leads, rest, LEAD_ACK_DELAY, LEAD_ACK_DELAY + 20, drained);
         tick(COMPLETION_CYCLES + 2);
         if (cores.acks.size() > 0) begin
           fail($sformatf("every id round robin: round %0d wave %0d has %0d acknowledgments left, last lane cycle %0d",
