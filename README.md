@@ -80,7 +80,8 @@ estimate. Runs are listed in [runs/runs.rst](runs/runs.rst).
 ## RTL freeze
 
 The RTL is frozen at 02f802c, and its testbench too but for the checks
-added since to kill surviving mutants (d5b2890 and 66ee70a). The full pass of every
+added since to kill surviving mutants (d5b2890 and 66ee70a); 0416a8a
+restructures the bench after the release without changing any run's output. The full pass of every
 level to GDS (runs R5, E7 and T7) called for no RTL change. A later change
 needs a reason from a report, a review or a failing test, named in its
 commit.
