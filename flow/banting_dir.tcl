@@ -503,17 +503,24 @@ proc strap_offset {origin west} {
 }
 
 # CLOCK TREE
-# The blocks' clock pins hang on a trunk of their own. It starts beside the
-# clk port at the channel's east end, runs west along the upper part of the
-# channel to the middle of the bank row, and there splits into three
-# buffers of equal depth: one between the pins of banks 0 and 1, one between
-# banks 2 and 3, and one over the engine's pin. A block's registers are
-# clocked at the arrival on its pin plus its own tree's insertion delay, which
-# the block's final clock report gives. The side that comes out earlier, the
-# top's registers on paths to and from the blocks or the blocks' registers,
-# is then delayed by buffers at its root until the two means at SS lie
-# within 10 ps.
-set trunk_step 50.0
+# The top's registers get the builder's tree, the north strip a tree of its
+# own (below) and the blocks a planned trunk. One BUFx16f beside the clk
+# port drives all three, so the port's model driver sees a single small load
+# (three loads and 140 um of wire took 45 ps and 131 ps of slew at SS). The
+# trunk is one BUFx16f there, whose wire runs west along the channel to a
+# BUFx16f over the middle of the bank row. That split drives the engine's
+# pin and two BUFx12 branches, each halfway between the pins of two banks, so
+# the four banks see equal branches. The engine takes no branch buffer of its
+# own, because its registers sit about 25 ps further behind its pin than a
+# bank's do. The old trunk, a BUFx12 every 50 um, reached the pins at 265 to
+# 286 ps at SS.
+#
+# A block's registers are clocked at the arrival on its pin plus its own
+# tree's insertion delay, which the block's final clock report gives. The
+# top's clock groups are balanced to one target first (CLOCK GROUPS below).
+# The side that comes out earlier, the top's registers on paths to and from
+# the blocks or the blocks' registers, is then delayed by buffers at its root
+# until the two means at SS lie within 10 ps.
 set balance_limit 24
 
 proc block_clock_latency {block corner} {
@@ -614,11 +621,11 @@ proc clock_means {pins edge} {
 }
 
 proc place_level_block_clocks {pins} {
-  global trunk_step balance_limit primary_tag
+  global balance_limit primary_tag max_displacement
   set block [ord::get_db_block]
   set dbu 1000.0
-  set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_tag]
-  set branch [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_tag]
+  set strong [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
+  set branch [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary_tag]
   set delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
 
   # Pins by block, and the channel under the bank row.
@@ -630,8 +637,7 @@ proc place_level_block_clocks {pins} {
       lappend bank_pins [list $index [expr {$x / $dbu}] $iterm]
       set bank_bottom [expr {[[$inst getBBox] yMin] / $dbu}]
     } else {
-      set engine_pin [list [expr {$x / $dbu}] $iterm]
-      set engine_top [expr {[[$inst getBBox] yMax] / $dbu}]
+      set engine_pin $iterm
     }
   }
   if {[llength $bank_pins] != 4 || ![info exists engine_pin]} {
@@ -639,57 +645,49 @@ proc place_level_block_clocks {pins} {
   }
   set bank_pins [lsort -integer -index 0 $bank_pins]
   set y [expr {$bank_bottom - 2.7}]
-  set west [lindex $bank_pins 0 1]
-  set east [lindex $bank_pins 3 1]
-  set middle [expr {($west + $east) / 2}]
+  set middle [expr {([lindex $bank_pins 0 1] + [lindex $bank_pins 3 1]) / 2}]
+
+  # ROOT
+  set port_net [[$block findBTerm clk] getNet]
+  set roots [$port_net getITerms]
+  set port_x [expr {[[[$block findBTerm clk] getBBox] xMin] / $dbu}]
+  set root_net [clock_buffer clkbuf_root $strong [expr {$port_x - 6.0}] $y $port_net]
+  set root [$block findInst clkbuf_root]
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
 
   # TRUNK
-  set port_net [[$block findBTerm clk] getNet]
-  set roots {}
-  foreach iterm [$port_net getITerms] {
-    lappend roots $iterm
-  }
-  set port_x [expr {[[[$block findBTerm clk] getBBox] xMin] / $dbu}]
-  set x [expr {$port_x - 6.0}]
-  set net [clock_buffer clkbuf_block_trunk_0 $strong $x $y $port_net]
-  set index 1
-  while {$x - $trunk_step > $middle} {
-    set x [expr {$x - $trunk_step}]
-    set net [clock_buffer clkbuf_block_trunk_$index $strong $x $y $net]
-    incr index
-  }
-  set trunk_start [$block findInst clkbuf_block_trunk_0]
-  set trunk_end [clock_buffer clkbuf_block_trunk_$index $strong $middle $y $net]
-
-  # BRANCHES
-  set pairs [list west {0 1} east {2 3}]
-  foreach {side indices} $pairs {
+  set trunk_net [clock_buffer clkbuf_block_trunk $strong [expr {$port_x - 9.0}] $y $root_net]
+  set split_net [clock_buffer clkbuf_block_split $strong $middle $y $trunk_net]
+  foreach {side indices} {west {0 1} east {2 3}} {
     set first [lindex $bank_pins [lindex $indices 0]]
     set second [lindex $bank_pins [lindex $indices 1]]
     set x [expr {([lindex $first 1] + [lindex $second 1]) / 2}]
-    set net [clock_buffer clkbuf_block_$side $branch $x $y $trunk_end]
+    set net [clock_buffer clkbuf_block_$side $branch $x $y $split_net]
     [lindex $first 2] connect $net
     [lindex $second 2] connect $net
   }
-  set net [clock_buffer clkbuf_block_engine $branch [lindex $engine_pin 0] [expr {$engine_top + 2.7}] $trunk_end]
-  [lindex $engine_pin 1] connect $net
+  $engine_pin connect $split_net
+  set trunk_start [$block findInst clkbuf_block_trunk]
 
   # The tree builder puts the upper levels of the tree over the banks, and
-  # legalization moves them into the channel, so the leaves are balanced on
+  # legalization moves them into the channel, so the groups are balanced on
   # the legal placement.
-  global max_displacement
   detailed_placement -max_displacement $max_displacement
   isolate_long_clock_wires
   detailed_placement -max_displacement $max_displacement
   foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
-  balance_leaves
+  balance_clock_groups
   detailed_placement -max_displacement $max_displacement
 
   # BALANCE
-  # Buffers go in at the root of whichever side is early: between the port
-  # and the register tree's root, or at the trunk's start.
+  # Buffers go in at the root of whichever side is early: a BUFx16f between
+  # the root buffer and everything but the trunk, or a BUFx4 at the trunk's
+  # start.
   set added 0
   set edge [edge_registers]
   while 1 {
@@ -703,23 +701,24 @@ proc place_level_block_clocks {pins} {
     if {$added >= $balance_limit} {
       error "cts: $added balance buffers leave the means [format %.1f $gap] ps apart"
     }
+    set trunk_input [$trunk_start findITerm A]
     if {$gap > 0} {
-      set loads $roots
+      set loads [lsearch -all -inline -not -exact [$root_net getITerms] $trunk_input]
+      set loads [lsearch -all -inline -not -exact $loads [$root findITerm Y]]
       set name clkbuf_balance_top_$added
+      set master $strong
     } else {
-      set loads [list [$trunk_start findITerm A]]
+      set loads [list $trunk_input]
       set name clkbuf_balance_blocks_$added
+      set master $delay
     }
-    set first [[lindex $loads 0] getInst]
-    set box [$first getBBox]
-    set net [clock_buffer $name $delay [expr {[$box xMin] / $dbu - 1.0}] [expr {[$box yMin] / $dbu}] $port_net]
+    set box [$root getBBox]
+    set net [clock_buffer $name $master [expr {[$box xMin] / $dbu - 1.0}] [expr {[$box yMin] / $dbu}] $root_net]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $net
     }
-    if {$gap > 0} {
-      set roots [list [[$block findInst $name] findITerm A]]
-    } else {
+    if {$gap < 0} {
       set trunk_start [$block findInst $name]
     }
     incr added
@@ -854,16 +853,28 @@ proc order_level_scan_chains {} {
   remove_unloaded_ties
 }
 
-# NORTH STRIP CLOCK
+# NORTH STRIP AND STATION 1 CLOCKS
 # Built as one tree, the clock zigzagged across the bank row: the builder put
 # upper levels over the banks, legalization moved some of them to the north
 # strip, and their children in the channel then sat behind two wires of
 # 175 um of M7, which put station 1's leaves over 600 ps after the port at
 # SS. So the north strip's registers get a tree of their own, fed from
 # the clk port through a chain of BUFx16f that climbs the east region, where
-# the top owns every layer, and enters the strip at its east end. The chain
-# stands on the port's net during the build, so that the builder makes the
-# strip's tree, and moves back to the port's net after it.
+# the top owns every layer, and enters the strip at its east end.
+#
+# Station 1 gets a tree of its own as well, from a BUFx16f at the middle of
+# its rows, so that the whole station can be clocked ahead of the top's
+# other registers by delay buffers at that one input (STATION 1 below). On
+# the register tree its east leaves came 25 ps after its west ones.
+#
+# Both inputs stay off the port during the build, and a clock of its own at
+# each tree's root has the builder make the tree. On the port, the builder
+# counted the north chain's whole tree as the insertion delay of one sink and
+# delayed the register tree by twelve BUFx12 to meet it. So the register
+# tree is built with insertion delays counted, and each clock gate is hung
+# early by the delay of its own gated branch. Built with none counted, the
+# gates' registers came 80 to 100 ps after the rest at SS, and 892 delay
+# buffers brought the rest to them.
 rename clock_tree_synthesis stock_clock_tree_synthesis
 proc clock_tree_synthesis {args} {
   global bank_gap primary_tag
@@ -873,16 +884,23 @@ proc clock_tree_synthesis {args} {
   lassign [bank_row_limits] south north
   lassign [bank_row_span] west east
   set north_sinks {}
+  set station_sinks {}
   foreach iterm [$port_net getITerms] {
     lassign [$iterm getAvgXY] found x y
-    if {$y > $north && ![[[$iterm getInst] getMaster] isBlock]} {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    if {$y > $north} {
       lappend north_sinks $iterm
+    } elseif {[is_station_one $iterm]} {
+      lappend station_sinks $iterm
     }
   }
-  if {$north_sinks eq {}} {
-    stock_clock_tree_synthesis {*}$args
-    return
+  if {$north_sinks eq {} || $station_sinks eq {}} {
+    error "cts: [llength $north_sinks] north strip and [llength $station_sinks] station 1 clock pins, both expected"
   }
+
+  # NORTH CHAIN
   set column [expr {$east + $bank_gap + 2.0}]
   set channel_y [expr {$south / 1000.0 - 2.7}]
   set middle_y [expr {($south + $north) / 2000.0}]
@@ -896,15 +914,36 @@ proc clock_tree_synthesis {args} {
   }
   puts "cts: [llength $north_sinks] north strip clock pins on a tree of their own"
 
-  # The builder counts the chain's whole tree as the insertion delay of one
-  # sink and delayed the register tree by twelve BUFx12 to meet it. The leaf
-  # balance below aligns the groups instead.
-  stock_clock_tree_synthesis {*}$args -no_insertion_delay
+  # STATION ROOT
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $station_sinks {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x / 1000.0}]
+    set sum_y [expr {$sum_y + $y / 1000.0}]
+  }
+  set count [llength $station_sinks]
+  set net [clock_buffer clkbuf_station $strong [expr {$sum_x / $count}] [expr {$sum_y / $count}] $port_net]
+  foreach iterm $station_sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "cts: $count station 1 clock pins on a tree of their own"
 
-  set input [[$block findInst clkbuf_north_0] findITerm A]
-  if {[$input getNet] ne $port_net} {
-    puts "cts: the north strip's chain moves from [[$input getNet] getName] to the port's net"
+  # BUILD
+  set period [get_property [get_clocks clk] period]
+  set inputs {}
+  foreach {root name} {clkbuf_north_2 north_strip clkbuf_station station_one} {
+    create_clock -name $name -period $period [get_pins $root/Y]
+  }
+  foreach root {clkbuf_north_0 clkbuf_station} {
+    set input [[$block findInst $root] findITerm A]
     $input disconnect
+    lappend inputs $input
+  }
+  stock_clock_tree_synthesis {*}$args
+  delete_clock [get_clocks {north_strip station_one}]
+  foreach input $inputs {
     $input connect $port_net
   }
 }
@@ -917,7 +956,8 @@ proc clock_tree_synthesis {args} {
 # north station is clocked late and holds hundreds of hold misses. Every
 # clock load farther than long_clock_wire from its driver gets
 # a strong driver of its own beside that driver, so the long wire is a net
-# of two pins, driven hard and estimated about as it is routed.
+# of two pins, driven hard and estimated about as it is routed. The root,
+# the trunk and the north chain are long by plan and keep their drivers.
 set long_clock_wire 100.0
 
 proc isolate_long_clock_wires {} {
@@ -936,7 +976,7 @@ proc isolate_long_clock_wires {} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || [llength [$net getITerms]] < 3} {
+    if {$driver eq "" || [llength [$net getITerms]] < 3 || [regexp $::spine_pattern [[$driver getInst] getName]]} {
       continue
     }
     lassign [$driver getAvgXY] found x y
@@ -978,33 +1018,23 @@ proc bank_row_limits {} {
 }
 
 # LONG CLOCK WIRE ESTIMATE
-# The long clock wires that cross the bank row extract at about 31 ohm/um
-# and 0.18 fF/um, against the 19 ohm/um of M5 that the placement estimate
-# takes for every clock wire, and balanced on that estimate station 2 was
-# clocked up to 100 ps after the port registers' mean at SS. So the
-# balance reads the placement estimate with each long wire across the row
-# replaced by a ladder of the extracted figures over its vertical run, and of
-# M5's over its horizontal run, half at each end. The estimate goes through
-# SPEF because a corner takes its parasitics from one source.
-set row_wire_resistance 0.031
-set row_wire_capacitance 0.18
-set row_wire_steps 8
-
-# The trunk and the north strip's chain run alone through the channel and
-# the east region, and extract at 20 ohm/um but only 0.08 fF/um, half the
-# estimate's capacitance. On the estimate the chain reads about 30 ps slow
-# and the trunk about 20 ps slow against the register trees, so after
-# routing station 2 and the banks came early against the registers that they
-# talk to. Their wires are read as ladders of the
-# extracted figures too.
+# The root's, the trunk's and the north strip chain's wires run alone
+# through the channel and the east region, and extract at 20 ohm/um but
+# only 0.08 fF/um, half the placement estimate's capacitance. On the
+# estimate the chain read about 30 ps slow and the trunk about 20 ps slow
+# against the register trees, so after routing station 2 and the banks came
+# early against the registers that they talk to. So the balance reads the
+# placement estimate with each of these nets replaced by a star of ladders
+# of the extracted figures, one from the driver to each load. The estimate
+# goes through SPEF because a corner takes its parasitics from one source.
 set spine_wire_resistance 0.0203
 set spine_wire_capacitance 0.08
-set spine_pattern {^clkbuf_(north_\d+|block_(trunk_\d+|west|east|engine)|balance_blocks_\d+)$}
+set spine_wire_steps 8
+set spine_pattern {^clkbuf_(root|north_\d+|block_(trunk|split|west|east)|balance_(blocks|top)_\d+)$}
 
-# A star of uniform ladders, one from the driver to each load, with the pins
-# named as the estimate names them.
+# The star of one net, with the pins named as the estimate names them.
 proc spine_wire_ladder {name driver loads} {
-  global spine_wire_resistance spine_wire_capacitance row_wire_steps
+  global spine_wire_resistance spine_wire_capacitance spine_wire_steps
   set total 0.0
   set caps {}
   set resistors {}
@@ -1014,9 +1044,9 @@ proc spine_wire_ladder {name driver loads} {
   foreach {load length} $loads {
     lappend conn "*I $load I"
     set from $driver
-    for {set step 0} {$step < $row_wire_steps} {incr step} {
+    for {set step 0} {$step < $spine_wire_steps} {incr step} {
       incr node
-      set segment [expr {$length / $row_wire_steps}]
+      set segment [expr {$length / $spine_wire_steps}]
       set total [expr {$total + $segment * $spine_wire_capacitance}]
       lappend caps "$node $name:$node [expr {$segment * $spine_wire_capacitance}]"
       lappend resistors "[incr resistor] $from $name:$node [expr {max($segment * $spine_wire_resistance, 1e-6)}]"
@@ -1027,55 +1057,9 @@ proc spine_wire_ladder {name driver loads} {
   return [join [list "*D_NET $name $total" *CONN {*}$conn *CAP {*}$caps *RES {*}$resistors *END] \n]
 }
 
-# The ladder of one net, with its pins named as the estimate names them.
-proc row_wire_ladder {name driver load run rise} {
-  global row_wire_resistance row_wire_capacitance row_wire_steps
-  set horizontal_resistance 0.0193
-  set horizontal_capacitance 0.1716
-  set segments [list [list [expr {$run / 2}] $horizontal_resistance $horizontal_capacitance]]
-  for {set step 0} {$step < $row_wire_steps} {incr step} {
-    lappend segments [list [expr {$rise / $row_wire_steps}] $row_wire_resistance $row_wire_capacitance]
-  }
-  lappend segments [list [expr {$run / 2}] $horizontal_resistance $horizontal_capacitance]
-  set total 0.0
-  set caps {}
-  set resistors {}
-  set from $driver
-  set node 0
-  foreach segment $segments {
-    lassign $segment length resistance capacitance
-    incr node
-    set total [expr {$total + $length * $capacitance}]
-    lappend caps "$node $name:$node [expr {$length * $capacitance}]"
-    lappend resistors "$node $from $name:$node [expr {max($length * $resistance, 1e-6)}]"
-    set from $name:$node
-  }
-  lappend resistors "[incr node] $from $load 1e-6"
-  return [join [list "*D_NET $name $total" *CONN "*I $driver O" "*I $load I" \
-    *CAP {*}$caps *RES {*}$resistors *END] \n]
-}
-
 proc estimate_clock_balance {} {
-  set block [ord::get_db_block]
-  lassign [bank_row_limits] south north
-  set wires {}
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_long_* [$inst getName]]} {
-      continue
-    }
-    set driver [$inst findITerm Y]
-    set net [$driver getNet]
-    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
-    if {[llength $loads] != 1} {
-      error "cts: [$net getName] has [llength $loads] loads, one expected"
-    }
-    lassign [$driver getAvgXY] found x y
-    lassign [[lindex $loads 0] getAvgXY] found load_x load_y
-    if {($y < $south && $load_y > $north) || ($y > $north && $load_y < $south)} {
-      dict set wires [$net getName] [list [expr {abs($load_x - $x) / 1000.0}] [expr {abs($load_y - $y) / 1000.0}]]
-    }
-  }
   global spine_pattern
+  set block [ord::get_db_block]
   set spines {}
   foreach inst [$block getInsts] {
     if {![regexp $spine_pattern [$inst getName]]} {
@@ -1092,29 +1076,16 @@ proc estimate_clock_balance {} {
     }
     dict set spines [[$driver getNet] getName] $loads
   }
-  if {$wires eq {} && $spines eq {}} {
-    estimate_parasitics -placement
+  if {$spines eq {}} {
+    stock_estimate_parasitics -placement
     return
   }
   set base $::env(LEVEL_DIR)/clock_balance
-  estimate_parasitics -placement -spef_file $base.spef
+  stock_estimate_parasitics -placement -spef_file $base.spef
   foreach corner $::corners {
     set file [open ${base}_$corner.spef]
     set text [read $file]
     close $file
-    dict for {name length} $wires {
-      set start [string first "\n*D_NET $name " $text]
-      if {$start < 0} {
-        error "cts: $name is missing from the placement estimate"
-      }
-      set end [expr {[string first "\n*END\n" $text $start] + 5}]
-      set estimate [string range $text $start $end]
-      if {![regexp -line {^\*I (\S+) O} $estimate -> driver] || ![regexp -line {^\*I (\S+) I} $estimate -> load]} {
-        error "cts: the estimate of $name has no driver or load"
-      }
-      set ladder [row_wire_ladder $name $driver $load {*}$length]
-      set text [string replace $text $start $end "\n$ladder\n"]
-    }
     dict for {name loads} $spines {
       set start [string first "\n*D_NET $name " $text]
       if {$start < 0} {
@@ -1131,7 +1102,7 @@ proc estimate_clock_balance {} {
       }
       set named {}
       foreach {iterm length} $loads {
-        set pin [[$iterm getInst] getName]:[[$iterm getMTerm] getName]
+        set pin [string map {\\ {}} [[$iterm getInst] getName]:[[$iterm getMTerm] getName]]
         if {![dict exists $estimated $pin]} {
           error "cts: the estimate of $name has no load $pin"
         }
@@ -1144,119 +1115,245 @@ proc estimate_clock_balance {} {
     close $file
     read_spef -corner $corner ${base}_$corner.spef
   }
-  puts "cts: [dict size $wires] long clock wires across the bank row and [dict size $spines] spine wires estimated as extracted"
+  puts "cts: [dict size $spines] spine wires estimated as extracted"
 }
 
-# LEAVES
-# The north station's registers sit beyond 175 um of M7 over the banks,
-# where no buffer can stand, and the tree's upper levels, which the builder
-# put over the banks, end up in the channel once legalized. That left the
-# north station 100 to 200 ps behind the station in the channel. Each group
-# of registers on one driver that is early against the latest group at SS
-# gets delay buffers, one for each step that it lacks: in front of its driver
-# when the driver clocks only registers, else between the driver and those
-# registers alone, so the other clock cells that it drives keep their
-# arrival. A group more than 10 ps early is delayed, because a 20 ps window
-# let the leaves spread over 50 ps after routing, beyond the port skew and
-# partition-edge skew limits. A BUFx4 that drives one clock pin adds 25 ps
-# at SS on the estimate; counted at 20 ps, groups that took five or more
-# came up to 35 ps late.
+# Once the tree is built, every placement estimate reads the clock's long
+# wires as extracted, so that hold repair sees the clock that the balance
+# saw. On the plain estimate station 1 read 20 ps after the registers' mean
+# at FF, where the balance had it 22 ps before, and repair put 356 hold
+# buffers on the fill bus.
+rename estimate_parasitics stock_estimate_parasitics
+proc estimate_parasitics {args} {
+  if {$args eq "-placement" && [[ord::get_db_block] findInst clkbuf_root] ne "NULL"} {
+    estimate_clock_balance
+  } else {
+    stock_estimate_parasitics {*}$args
+  }
+}
+
+# CLOCK GROUPS
+# A group is a clock gate with the registers behind it, or the registers on
+# one driver that no gate feeds. Balanced to the latest group, as the tree
+# once was, the gated groups set the target for all, and every other leaf
+# took delay buffers (892 of them). So the target is the arrival
+# at SS that 90% of the registers on ungated leaves reach. The builder now
+# hangs each gate early by its own branch (NORTH STRIP AND STATION 1 CLOCKS),
+# and each group is then brought to the target:
+# - A group more than a window early gets delay buffers in front of its
+#   driver, in front of its gate, or between the driver and the group's
+#   registers alone where the driver also clocks other clock cells.
+# - A group more than a window late is reported.
+# Station 1 is left out and moved as a whole (STATION 1 below). A BUFx4
+# that drives one clock pin adds about 25 ps at SS on the estimate; counted
+# at 20 ps, groups that took five or more came up to 35 ps late.
 set leaf_window 10.0
 set leaf_step 25.0
-set leaf_step_limit 16
+set leaf_step_limit 8
+set station_lead 30.0
+set station_step 18.0
 
-# Register clock pins on each driver, with their mean SS arrival in ps.
-proc leaf_groups {} {
-  lassign [::clock_arrival::measure clk] name registers means
-  set groups {}
-  set sinks {}
-  dict for {pin corners} $registers {
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set sinks $iterm 1
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        dict lappend groups [[$other getInst] getName] [list $iterm [dict get $corners slow]]
-      }
+# Register clock pins reached from a net through buffers and inverters.
+proc clock_sinks_behind {net registers} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[dict exists $registers $iterm]} {
+      lappend found $iterm
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[clock_sinks_behind [$output getNet] $registers]
     }
   }
-  set result {}
-  set block [ord::get_db_block]
-  dict for {driver entries} $groups {
-    set inst [$block findInst $driver]
-    set leaf 1
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {$load ne $iterm && ![dict exists $sinks $load]} {
-          set leaf 0
-        }
-      }
-    }
-    set sum 0.0
-    set pins {}
-    foreach entry $entries {
-      lassign $entry iterm time
-      set sum [expr {$sum + $time}]
-      lappend pins $iterm
-    }
-    dict set result $driver [list $leaf [expr {$sum / [llength $entries] * 1e12}] $pins]
-  }
-  return $result
+  return $found
 }
 
-proc balance_leaves {} {
-  global leaf_window leaf_step leaf_step_limit primary_tag
+proc is_station_one {iterm} {
+  return [string match u_fill_s1/* [[$iterm getInst] getName]]
+}
+
+proc clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm CLK] getNet] ne "NULL"
+        && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Groups as {kind name sinks mean pins}: the clock gates of clk, and the
+# register clock pins on each driver that no gate feeds. The sinks are the
+# pins that delay buffers would drive. The builder's dummy loads
+# (clkload) don't keep a leaf from being delayed as a whole.
+proc clock_groups {} {
   set block [ord::get_db_block]
-  set delay [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary_tag]
-  set inserted 0
-  set target ""
+  lassign [::clock_arrival::measure clk] name measured means
+  set registers {}
+  dict for {pin corners} $measured {
+    dict set registers [sta::sta_to_db_pin $pin] [expr {[dict get $corners slow] * 1e12}]
+  }
+
+  set groups {}
+  set gated {}
+  foreach inst [clock_gates] {
+    set pins [clock_sinks_behind [[$inst findITerm GCLK] getNet] $registers]
+    if {$pins eq {}} {
+      continue
+    }
+    set sum 0.0
+    foreach iterm $pins {
+      set sum [expr {$sum + [dict get $registers $iterm]}]
+      dict set gated $iterm 1
+    }
+    lappend groups [list gate [$inst getName] [list [$inst findITerm CLK]] [expr {$sum / [llength $pins]}] $pins]
+  }
+
+  set by_driver {}
+  dict for {iterm time} $registers {
+    if {[dict exists $gated $iterm]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict lappend by_driver [[$other getInst] getName] $iterm
+      }
+    }
+  }
+  dict for {driver pins} $by_driver {
+    set inst [$block findInst $driver]
+    set sinks $pins
+    set alone 1
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {![$load isOutputSignal] && ![dict exists $registers $load] && ![string match clkload* [[$load getInst] getName]]} {
+        set alone 0
+      }
+    }
+    if {$alone} {
+      set sinks [list [$inst findITerm A]]
+    }
+    set sum 0.0
+    foreach iterm $pins {
+      set sum [expr {$sum + [dict get $registers $iterm]}]
+    }
+    lappend groups [list leaf $driver $sinks [expr {$sum / [llength $pins]}] $pins]
+  }
+  return $groups
+}
+
+# Moves the sinks behind a chain of delay buffers beside the first sink.
+proc delay_sinks {sinks steps {master BUFx4}} {
+  global primary_tag
+  set delay [[ord::get_db] findMaster ${master}_ASAP7_75t_$primary_tag]
+  set first [lindex $sinks 0]
+  lassign [[$first getInst] getLocation] x y
+  set x [expr {$x / 1000.0 - 1.0}]
+  set y [expr {$y / 1000.0}]
+  set net [$first getNet]
+  set old $net
+  set added 0
+  for {set step 0} {$step < $steps} {incr step} {
+    set net [clock_buffer clkbuf_leaf_delay_[incr ::clock_delays] $delay $x $y $net]
+    incr added
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+
+  # A buffer left driving nothing goes, with its net.
+  if {[llength [$old getITerms]] == 1 && [[lindex [$old getITerms] 0] isOutputSignal]} {
+    set driver [[lindex [$old getITerms] 0] getInst]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr added -1
+  }
+  return $added
+}
+set clock_delays 0
+
+proc balance_clock_groups {} {
+  global leaf_window leaf_step leaf_step_limit station_lead station_step max_displacement
+  estimate_clock_balance
+  set groups [clock_groups]
+
+  # TARGET
+  set times {}
+  foreach group $groups {
+    lassign $group kind name sinks mean pins
+    if {$kind eq "leaf" && ![is_station_one [lindex $pins 0]]} {
+      foreach iterm $pins {
+        lappend times $mean
+      }
+    }
+  }
+  set times [lsort -real $times]
+  set target [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
+  puts [format "cts: clock group target %.1f ps at SS, from %d registers on ungated leaves (%.1f to %.1f ps)" \
+    $target [llength $times] [lindex $times 0] [lindex $times end]]
+
+  # DELAYS
+  # Two rounds on the legal placement, since a buffer's own load shifts its
+  # neighbours.
   for {set round 0} {$round < 2} {incr round} {
+    detailed_placement -max_displacement $max_displacement
     estimate_clock_balance
-    set groups [leaf_groups]
-    if {$target eq ""} {
-      set target 0.0
-      dict for {driver entry} $groups {
-        set target [expr {max($target, [lindex $entry 1])}]
-      }
-    }
-    set round_inserted 0
-    dict for {driver entry} $groups {
-      lassign $entry leaf mean pins
-      set steps [expr {min($leaf_step_limit, int(($target - $leaf_window - $mean) / $leaf_step + 0.5))}]
-      if {$steps <= 0} {
+    set inserted 0
+    set late {}
+    set counts {gate 0 leaf 0}
+    foreach group [clock_groups] {
+      lassign $group kind name sinks mean pins
+      if {[is_station_one [lindex $pins 0]]} {
         continue
       }
-      set inst [$block findInst $driver]
-      lassign [$inst getLocation] x y
-      set x [expr {$x / 1000.0 - 1.0}]
-      set y [expr {$y / 1000.0}]
-      if {$leaf} {
-        set loads {}
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set loads [list $iterm]
-          }
-        }
-      } else {
-        set loads $pins
+      if {$mean > $target + $leaf_window} {
+        lappend late [list $kind $name [expr {$mean - $target}]]
       }
-      if {$loads eq {}} {
+      set steps [expr {min($leaf_step_limit, int(($target - $mean) / $leaf_step + 0.5))}]
+      if {$mean >= $target - $leaf_window || $steps <= 0} {
         continue
       }
-      for {set step 0} {$step < $steps} {incr step} {
-        set net [clock_buffer clkbuf_leaf_delay_$inserted $delay $x $y [[lindex $loads 0] getNet]]
-        foreach iterm $loads {
-          $iterm disconnect
-          $iterm connect $net
-        }
-        incr inserted
-        incr round_inserted
-      }
+      incr inserted [delay_sinks $sinks $steps]
+      dict incr counts $kind $steps
     }
-    puts [format "cts: leaf balance round %d, latest group %.1f ps at SS, %d delay buffers" \
-      $round $target $round_inserted]
+    puts [format "cts: clock group round %d, %d delay buffers (gates %d, leaves %d), %d groups over %.0f ps late" \
+      $round $inserted [dict get $counts gate] [dict get $counts leaf] [llength $late] $leaf_window]
+    foreach entry [lrange [lsort -real -decreasing -index 2 $late] 0 9] {
+      puts [format "cts:   late %s %s by %.1f ps" {*}$entry]
+    }
+  }
+
+  # STATION 1
+  # Delay buffers at the station's root put its mean station_lead before the
+  # mean of the top's other registers at SS. They are BUFx16f, about 18 ps
+  # each there, because a step of 25 ps left the station either 28 or 53 ps
+  # ahead.
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [::clock_arrival::measure clk] name measured means
+    set station {0.0 0}
+    set other {0.0 0}
+    dict for {pin corners} $measured {
+      set time [expr {[dict get $corners slow] * 1e12}]
+      set side [expr {[is_station_one [sta::sta_to_db_pin $pin]] ? "station" : "other"}]
+      lassign [set $side] sum count
+      set $side [list [expr {$sum + $time}] [incr count]]
+    }
+    set station_mean [expr {[lindex $station 0] / [lindex $station 1]}]
+    set other_mean [expr {[lindex $other 0] / [lindex $other 1]}]
+    set steps [expr {int(($other_mean - $station_lead - $station_mean) / $station_step + 0.5)}]
+    puts [format "cts: station 1 at %.1f ps at SS, the other registers at %.1f ps, %d delay buffers" \
+      $station_mean $other_mean [expr {max(0, $steps)}]]
+    if {$steps <= 0} {
+      break
+    }
+    delay_sinks [list [[[ord::get_db_block] findInst clkbuf_station] findITerm A]] $steps BUFx16f
+    detailed_placement -max_displacement $max_displacement
+    estimate_clock_balance
   }
 }
 
