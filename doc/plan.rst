@@ -289,10 +289,13 @@ the fence queue at once.
 Clocks and resets
 -----------------
 
-``clk`` enters on the east edge. The top's tree runs west along the channel
-under the banks and feeds the partitions' clock pins, whose insertion delay it
-balances against the top's own registers. Registers on a path that crosses a
-partition edge are held to 40 ps of skew. ``ring_clk`` stays in the east
+``clk`` enters on the east edge, where one strong buffer drives four
+branches: a planned trunk to the partitions, the top's register tree, the
+north strip's tree and station 1's tree. The trunk runs west along the
+channel to a split over the middle of the bank row, which feeds the engine's
+pin and two equal branches, each to the pins of two banks. The partitions'
+insertion delay is balanced against the top's own registers at the root.
+Registers on a path that crosses a partition edge are held to 40 ps of skew. ``ring_clk`` stays in the east
 region, where the control node sits. The two clocks are asynchronous, and the
 only crossings between them are the two handshakes of the control node and the
 reset synchronizers.
@@ -306,6 +309,55 @@ so gated registers are clocked while reset is asserted. ``ring_rst_n`` passes a
 two-flop synchronizer on ``ring_clk``; its minimum of 8 ring cycles covers that
 and the frame state. The handshake hold registers have no reset, so a reset of
 either side never changes data that the other side may be capturing.
+
+Top clock tree targets
+----------------------
+
+Release 1.1 rebuilds the top's clock tree and hold repair with the RTL,
+partitions, outline, floorplan, bump plan and testbench of release 1.0. Its
+targets are its own, not locked limits. Each is measured on the release
+build and compared with release 1.0's run C1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.0 (C1)
+   * - Top setup at SS, ``func``
+     - at least +30 ps
+     - +14.6 ps
+   * - Top hold at FF
+     - met in both modes, at least +9.9 ps in ``func``
+     - +9.9 ps
+   * - Skew across partition edges at SS (``scripts/clock_skew``)
+     - at most 30 ps over 748 pairs or more
+     - 38.7 ps
+   * - Top cells after routing, taps and end caps left out
+     - at most 10,000
+     - 11,528
+   * - Top's own power at TT, partitions left out
+     - below C1
+     - 8.57 mW
+   * - Its clock network (buffers, gates, register clock pins)
+     - at least 15% below C1
+     - 4.67 mW
+   * - Whole slice at TT
+     - at most C1
+     - 112.3 mW
+   * - Flat timing, ``func``
+     - no worse than C1
+     - +12.5 / +9.9 ps
+   * - Hold buffers on ``fill_in`` nets
+     - fewer than 100
+     - 1,164
+   * - Port skew, register clock slew, IR, slew
+     - pass
+     - pass
+
+The top's own power and its split, the cells by purpose and the clock
+arrivals come from ``scripts/top_figures``, which reads the sign-off run's
+power table and activity.
 
 Budgets
 -------

@@ -1,3 +1,4 @@
+# Written by floorplan_bank_pin_north.py.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,0 +1,165 @@
+Top clock tree and hold repair
+==============================
+
+Release 1.1 rebuilds the top's clock tree and its hold repair on release
+1.0's RTL, partitions, outline and floorplan. The baseline is release 1.0's
+run C1, whose databases are the same bytes as T15's. Its figures below come
+from ``scripts/top_figures`` on C1's final database and sign-off run:
+
+.. code-block:: text
+
+   scripts/top_figures --db RELEASE/build/banting_dir/6_final.odb \
+     --signoff RELEASE/build/signoff/banting_dir --out top_figures_C1
+
+Baseline (C1)
+-------------
+
+The top's own power at TT, partitions left out, on the sign-off workload.
+A register's clock-pin power is the internal power left in it once every
+other pin has zero activity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Power (mW)
+   * - Clock tree buffers
+     - 528
+     - 1.594
+   * - Clock balance buffers
+     - 909
+     - 1.800
+   * - Clock gates
+     - 39
+     - 0.019
+   * - Register clock pins
+     - 2,180
+     - 1.258
+   * - Clock network, the four above
+     -
+     - 4.671
+   * - Registers, clock pins left out
+     - 2,180
+     - 0.785
+   * - Logic
+     - 3,514
+     - 0.673
+   * - Buffers (hold, repair, port, crossing, scan enable)
+     - 4,358
+     - 2.437
+   * - Top's own
+     -
+     - 8.566
+
+The whole slice is 112.34 mW, of which the partitions are 103.78 mW. The
+clock buffers and gates alone, 3.413 mW, equal sign-off's clock group.
+
+Cells after routing by purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Purpose
+     - C1
+   * - Logic and registers
+     - 5,800
+   * - Hold buffers, shift paths
+     - 1,279
+   * - Hold buffers, functional paths
+     - 1,579
+   * - of them on ``fill_in``
+     - 1,164
+   * - Clock tree
+     - 525
+   * - Clock balance
+     - 909
+   * - Port buffers
+     - 490
+   * - Crossing buffers
+     - 271
+   * - Repair buffers
+     - 471
+   * - Scan enable tree
+     - 204
+   * - Total, taps and end caps left out
+     - 11,528
+
+The shift-path hold buffers by the chain step that they sit on: 869 between
+registers on one leaf, 377 between leaves of one area, 8 between areas, 23
+in the ring chain and 2 after a ``scan_in`` port.
+
+Clock arrival (ps, midway between early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - SS
+     - FF
+   * - Partitions' ``clk`` pins
+     - 265.3 to 285.5
+     - 140.9 to 154.6
+   * - Top's registers, min / mean / max
+     - 435.4 / 460.6 / 490.7
+     - 252.1 / 273.2 / 301.9
+   * - Station 1, mean
+     - 457.6
+     - 268.5
+   * - Station 2, mean
+     - 462.0
+     - 268.7
+
+The worst setup paths at SS in ``func``; eight of the ten end on a clock
+gate's enable, all launched by an egress queue register behind six leaf
+delay buffers:
+
+.. code-block:: text
+
+   slack  launch capture  path
+    14.6   502.5   271.0  u_egress/g_bank[2].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[7] gate ENA
+    22.8   502.5   271.3  u_egress/g_bank[2].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[4] gate ENA
+    25.2   502.5   271.3  u_egress/g_bank[2].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[6] gate ENA
+    30.0   503.0   279.5  u_egress/g_bank[1].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[5] gate ENA
+    40.3   298.8   478.1  u_bank0/scan_out[1] -> scan_out[1]
+    44.9   503.0   279.2  u_egress/g_bank[1].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[3] gate ENA
+    66.5   298.0   478.1  u_bank1/scan_out[1] -> scan_out[3]
+    68.0   503.0   279.0  u_egress/g_bank[1].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[0] gate ENA
+    75.2   503.0   277.1  u_egress/g_bank[1].u_queue/stored[0] -> u_egress/g_bank[3].u_queue/g_entry[0] gate ENA
+    77.6   503.0   336.8  u_egress/g_bank[1].u_queue/stored[0] -> u_egress/u_engine_queue/g_entry[2] gate ENA
+
+The two worst clock gate enables past those eight are 81.0 ps
+(``g_bank[3].u_queue/g_entry[3]``) and 82.3 ps (``g_bank[3].u_queue/g_entry[2]``).
+
+Causes read on C1's tree
+------------------------
+
+The tree stage of C1 was run again in a scratch folder with the leaf groups
+dumped before the balance. At SS the registers on ungated leaves stood at
+315 to 415 ps, most of them at 320 to 350 ps, and the registers behind the
+39 clock gates at 410 to 503 ps. The gates hung on leaves like registers,
+because the builder ran with ``-no_insertion_delay``. That flag was set so
+that the north strip's chain, which stood on the port's net during the
+build, would not be counted as one sink's insertion delay. A gate's own
+delay and its gated branch then come on top of a leaf: 80 ps for an egress
+queue entry (17 registers) and 100 ps for a snoop fence entry (60
+registers). The latest group set the target for all (503.0 ps), and 892
+delay buffers brought the rest to it. The worst setup path above is the
+result: its launching register sits behind six of them, and the gate's own
+clock pin on an undelayed leaf.
+
+The trunk to the partitions' pins took 280 ps at SS: 45.6 ps at the port,
+whose model driver (``BUFx2``) saw three loads and about 140 um of wire
+(21.5 fF, 131 ps of slew), then four BUFx12 every 50 um along the channel
+and a BUFx8 to each pair of pins, 35 to 59 ps a stage. The partitions'
+registers then came at about 495 ps, close to the top's latest group, so
+no balance buffer was needed at the root.
+
+The 1,164 hold buffers on ``fill_in`` do not come from a late station 1:
+after C1's tree the station was at the registers' mean, within 2 ps, at
+both corners. Its ports' input delay counts from the register nearest that
+mean, with no minimum delay, and the hold check takes that register's early
+clock (0.95) against the station's late one (1.05). At FF, with about 270 ps
+of insertion, that is 27 ps, and with the 10 ps of hold uncertainty, about
+6 ps of hold time and the flow's 15 ps repair margin, each bit needed about
+35 ps more than its port buffer gives.
