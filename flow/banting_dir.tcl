@@ -508,12 +508,12 @@ proc strap_offset {origin west} {
 # port drives all three, so the port's model driver sees a single small load
 # (three loads and 140 um of wire took 45 ps and 131 ps of slew at SS). The
 # trunk is one BUFx16f there, whose wire runs west along the channel to a
-# BUFx16f over the middle of the bank row. That split drives the engine's
-# pin and two BUFx12 branches, each halfway between the pins of two banks, so
-# the four banks see equal branches. The engine takes no branch buffer of its
-# own, because its registers sit about 25 ps further behind its pin than a
-# bank's do. The old trunk, a BUFx12 every 50 um, reached the pins at 265 to
-# 286 ps at SS.
+# BUFx16f over the middle of the bank row. That split drives three BUFx12
+# branches of equal depth: one over the engine's pin, and one halfway
+# between the pins of two banks on each side, so the four banks see equal
+# branches. Without its own branch the engine's registers came 31 ps before
+# the banks' at SS after routing. The old trunk, a BUFx12 every 50 um,
+# reached the pins at 265 to 286 ps at SS.
 #
 # A block's registers are clocked at the arrival on its pin plus its own
 # tree's insertion delay, which the block's final clock report gives. The
@@ -669,7 +669,9 @@ proc place_level_block_clocks {pins} {
     [lindex $first 2] connect $net
     [lindex $second 2] connect $net
   }
-  $engine_pin connect $split_net
+  lassign [$engine_pin getAvgXY] found x engine_y
+  set net [clock_buffer clkbuf_block_engine $branch [expr {$x / $dbu}] [expr {$engine_y / $dbu + 2.7}] $split_net]
+  $engine_pin connect $net
   set trunk_start [$block findInst clkbuf_block_trunk]
 
   # The tree builder puts the upper levels of the tree over the banks, and
@@ -853,7 +855,7 @@ proc order_level_scan_chains {} {
   remove_unloaded_ties
 }
 
-# NORTH STRIP AND STATION 1 CLOCKS
+# NORTH STRIP, STATION 1 AND EAST REGION CLOCKS
 # Built as one tree, the clock zigzagged across the bank row: the builder put
 # upper levels over the banks, legalization moved some of them to the north
 # strip, and their children in the channel then sat behind two wires of
@@ -865,10 +867,13 @@ proc order_level_scan_chains {} {
 # Station 1 gets a tree of its own as well, from a BUFx16f at the middle of
 # its rows, so that the whole station can be clocked ahead of the top's
 # other registers by delay buffers at that one input (STATION 1 below). On
-# the register tree its east leaves came 25 ps after its west ones.
+# the register tree its east leaves came 25 ps after its west ones. So do
+# the east region's registers (the control node's and the reset pipeline's),
+# which the register tree, rooted mid-die, reached 50 ps after the rest,
+# although they stand beside the clk port.
 #
-# Both inputs stay off the port during the build, and a clock of its own at
-# each tree's root has the builder make the tree. On the port, the builder
+# The three inputs stay off the port during the build, and a clock of its
+# own at each tree's root has the builder make the tree. On the port, the builder
 # counted the north chain's whole tree as the insertion delay of one sink and
 # delayed the register tree by twelve BUFx12 to meet it. So the register
 # tree is built with insertion delays counted, and each clock gate is hung
@@ -885,19 +890,20 @@ proc clock_tree_synthesis {args} {
   lassign [bank_row_span] west east
   set north_sinks {}
   set station_sinks {}
+  set east_sinks {}
   foreach iterm [$port_net getITerms] {
-    lassign [$iterm getAvgXY] found x y
     if {[[[$iterm getInst] getMaster] isBlock]} {
       continue
     }
-    if {$y > $north} {
-      lappend north_sinks $iterm
-    } elseif {[is_station_one $iterm]} {
-      lappend station_sinks $iterm
+    switch [clock_area $iterm] {
+      north { lappend north_sinks $iterm }
+      station { lappend station_sinks $iterm }
+      east { lappend east_sinks $iterm }
     }
   }
-  if {$north_sinks eq {} || $station_sinks eq {}} {
-    error "cts: [llength $north_sinks] north strip and [llength $station_sinks] station 1 clock pins, both expected"
+  if {$north_sinks eq {} || $station_sinks eq {} || $east_sinks eq {}} {
+    error "cts: [llength $north_sinks] north strip, [llength $station_sinks] station 1 and\
+      [llength $east_sinks] east region clock pins, all expected"
   }
 
   # NORTH CHAIN
@@ -914,35 +920,37 @@ proc clock_tree_synthesis {args} {
   }
   puts "cts: [llength $north_sinks] north strip clock pins on a tree of their own"
 
-  # STATION ROOT
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $station_sinks {
-    lassign [$iterm getAvgXY] found x y
-    set sum_x [expr {$sum_x + $x / 1000.0}]
-    set sum_y [expr {$sum_y + $y / 1000.0}]
+  # STATION AND EAST ROOTS
+  foreach {area sinks} [list station $station_sinks east $east_sinks] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x / 1000.0}]
+      set sum_y [expr {$sum_y + $y / 1000.0}]
+    }
+    set count [llength $sinks]
+    set net [clock_buffer clkbuf_$area $strong [expr {$sum_x / $count}] [expr {$sum_y / $count}] $port_net]
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts "cts: $count $area clock pins on a tree of their own"
   }
-  set count [llength $station_sinks]
-  set net [clock_buffer clkbuf_station $strong [expr {$sum_x / $count}] [expr {$sum_y / $count}] $port_net]
-  foreach iterm $station_sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  puts "cts: $count station 1 clock pins on a tree of their own"
 
   # BUILD
   set period [get_property [get_clocks clk] period]
   set inputs {}
-  foreach {root name} {clkbuf_north_2 north_strip clkbuf_station station_one} {
+  foreach {root name} {clkbuf_north_2 north_strip clkbuf_station station_one clkbuf_east east_region} {
     create_clock -name $name -period $period [get_pins $root/Y]
   }
-  foreach root {clkbuf_north_0 clkbuf_station} {
+  foreach root {clkbuf_north_0 clkbuf_station clkbuf_east} {
     set input [[$block findInst $root] findITerm A]
     $input disconnect
     lappend inputs $input
   }
   stock_clock_tree_synthesis {*}$args
-  delete_clock [get_clocks {north_strip station_one}]
+  delete_clock [get_clocks {north_strip station_one east_region}]
   foreach input $inputs {
     $input connect $port_net
   }
@@ -1030,7 +1038,7 @@ proc bank_row_limits {} {
 set spine_wire_resistance 0.0203
 set spine_wire_capacitance 0.08
 set spine_wire_steps 8
-set spine_pattern {^clkbuf_(root|north_\d+|block_(trunk|split|west|east)|balance_(blocks|top)_\d+)$}
+set spine_pattern {^clkbuf_(root|north_\d+|block_(trunk|split|west|east|engine)|balance_(blocks|top)_\d+)$}
 
 # The star of one net, with the pins named as the estimate names them.
 proc spine_wire_ladder {name driver loads} {
@@ -1136,22 +1144,22 @@ proc estimate_parasitics {args} {
 # A group is a clock gate with the registers behind it, or the registers on
 # one driver that no gate feeds. Balanced to the latest group, as the tree
 # once was, the gated groups set the target for all, and every other leaf
-# took delay buffers (892 of them). So the target is the arrival
-# at SS that 90% of the registers on ungated leaves reach. The builder now
-# hangs each gate early by its own branch (NORTH STRIP AND STATION 1 CLOCKS),
-# and each group is then brought to the target:
+# took delay buffers (892 of them). The builder now hangs each gate early by
+# its own branch (NORTH STRIP, STATION 1 AND EAST REGION CLOCKS). The target
+# is the arrival at SS that 90% of the registers on ungated leaves of the
+# register tree and the north strip reach, and each group is brought to it:
 # - A group more than a window early gets delay buffers in front of its
 #   driver, in front of its gate, or between the driver and the group's
 #   registers alone where the driver also clocks other clock cells.
 # - A group more than a window late is reported.
-# Station 1 is left out and moved as a whole (STATION 1 below). A BUFx4
+# Station 1 and the east region are moved as wholes instead (EAST REGION AND
+# STATION 1 below). A BUFx4
 # that drives one clock pin adds about 25 ps at SS on the estimate; counted
 # at 20 ps, groups that took five or more came up to 35 ps late.
 set leaf_window 10.0
 set leaf_step 25.0
 set leaf_step_limit 8
 set station_lead 30.0
-set station_step 18.0
 
 # Register clock pins reached from a net through buffers and inverters.
 proc clock_sinks_behind {net registers} {
@@ -1172,8 +1180,24 @@ proc clock_sinks_behind {net registers} {
   return $found
 }
 
-proc is_station_one {iterm} {
-  return [string match u_fill_s1/* [[$iterm getInst] getName]]
+# The tree that a clock pin belongs on: station 1, the north strip, the east
+# region beside the clk port, or the register tree.
+proc clock_area {iterm} {
+  if {![info exists ::clock_area_limits]} {
+    lassign [bank_row_limits] south north
+    lassign [bank_row_span] west east
+    set ::clock_area_limits [list $north [expr {round($east * 1000)}]]
+  }
+  lassign $::clock_area_limits north east
+  lassign [$iterm getAvgXY] found x y
+  if {[string match u_fill_s1/* [[$iterm getInst] getName]]} {
+    return station
+  } elseif {$y > $north} {
+    return north
+  } elseif {$x > $east} {
+    return east
+  }
+  return main
 }
 
 proc clock_gates {} {
@@ -1277,8 +1301,44 @@ proc delay_sinks {sinks steps {master BUFx4}} {
 }
 set clock_delays 0
 
+# Moves a tree of its own (clkbuf_AREA) to lead before the mean of the
+# register tree and the north strip at SS, in steps of a buffer at its
+# input, to the nearest step or to the last one short of it (floor).
+proc shift_tree {area lead master step {rounding round}} {
+  global max_displacement
+  for {set round 0} {$round < 2} {incr round} {
+    lassign [::clock_arrival::measure clk] name measured means
+    set sums {own {0.0 0} other {0.0 0}}
+    dict for {pin corners} $measured {
+      set side [clock_area [sta::sta_to_db_pin $pin]]
+      if {$side eq $area} {
+        set side own
+      } elseif {$side in {main north}} {
+        set side other
+      } else {
+        continue
+      }
+      lassign [dict get $sums $side] sum count
+      dict set sums $side [list [expr {$sum + [dict get $corners slow] * 1e12}] [incr count]]
+    }
+    lassign [dict get $sums own] sum count
+    set own [expr {$sum / $count}]
+    lassign [dict get $sums other] sum count
+    set other [expr {$sum / $count}]
+    set steps [expr {int(($other - $lead - $own) / $step + ($rounding eq "round" ? 0.5 : 0.0))}]
+    puts [format "cts: %s at %.1f ps at SS, the other registers at %.1f ps, %d delay buffers" \
+      $area $own $other [expr {max(0, $steps)}]]
+    if {$steps <= 0} {
+      break
+    }
+    delay_sinks [list [[[ord::get_db_block] findInst clkbuf_$area] findITerm A]] $steps $master
+    detailed_placement -max_displacement $max_displacement
+    estimate_clock_balance
+  }
+}
+
 proc balance_clock_groups {} {
-  global leaf_window leaf_step leaf_step_limit station_lead station_step max_displacement
+  global leaf_window leaf_step leaf_step_limit station_lead max_displacement
   estimate_clock_balance
   set groups [clock_groups]
 
@@ -1286,7 +1346,7 @@ proc balance_clock_groups {} {
   set times {}
   foreach group $groups {
     lassign $group kind name sinks mean pins
-    if {$kind eq "leaf" && ![is_station_one [lindex $pins 0]]} {
+    if {$kind eq "leaf" && [clock_area [lindex $pins 0]] in {main north}} {
       foreach iterm $pins {
         lappend times $mean
       }
@@ -1308,7 +1368,7 @@ proc balance_clock_groups {} {
     set counts {gate 0 leaf 0}
     foreach group [clock_groups] {
       lassign $group kind name sinks mean pins
-      if {[is_station_one [lindex $pins 0]]} {
+      if {[clock_area [lindex $pins 0]] ni {main north}} {
         continue
       }
       if {$mean > $target + $leaf_window} {
@@ -1328,33 +1388,13 @@ proc balance_clock_groups {} {
     }
   }
 
-  # STATION 1
-  # Delay buffers at the station's root put its mean station_lead before the
-  # mean of the top's other registers at SS. They are BUFx16f, about 18 ps
-  # each there, because a step of 25 ps left the station either 28 or 53 ps
-  # ahead.
-  for {set round 0} {$round < 2} {incr round} {
-    lassign [::clock_arrival::measure clk] name measured means
-    set station {0.0 0}
-    set other {0.0 0}
-    dict for {pin corners} $measured {
-      set time [expr {[dict get $corners slow] * 1e12}]
-      set side [expr {[is_station_one [sta::sta_to_db_pin $pin]] ? "station" : "other"}]
-      lassign [set $side] sum count
-      set $side [list [expr {$sum + $time}] [incr count]]
-    }
-    set station_mean [expr {[lindex $station 0] / [lindex $station 1]}]
-    set other_mean [expr {[lindex $other 0] / [lindex $other 1]}]
-    set steps [expr {int(($other_mean - $station_lead - $station_mean) / $station_step + 0.5)}]
-    puts [format "cts: station 1 at %.1f ps at SS, the other registers at %.1f ps, %d delay buffers" \
-      $station_mean $other_mean [expr {max(0, $steps)}]]
-    if {$steps <= 0} {
-      break
-    }
-    delay_sinks [list [[[ord::get_db_block] findInst clkbuf_station] findITerm A]] $steps BUFx16f
-    detailed_placement -max_displacement $max_displacement
-    estimate_clock_balance
-  }
+  # EAST REGION AND STATION 1
+  # BUFx4 delay buffers at each tree's root bring the east region to the
+  # mean of the other registers and put station 1's mean at least
+  # station_lead before it at SS. A chain of BUFx16f gained the station 2 ps
+  # less lead at FF for the same lead at SS.
+  shift_tree east 0.0 BUFx4 $leaf_step
+  shift_tree station $station_lead BUFx4 $leaf_step floor
 }
 
 # FENCES AND NEW CELLS
