@@ -57,15 +57,23 @@ their reasons:
   when its neighbouring registers are. Hung straight on the nearest leaf net,
   the bank's top macro was 83 ps later than its leaf at FF, behind 74 um of
   wire, because the leaves cluster with the logic near the south edge.
-- At the top, the blocks' clock pins leave the tree builder too and hang on a
-  trunk of their own, from a buffer beside the ``clk`` port at the channel's
-  east end, west along the upper channel to the middle of the bank row, and
-  there through three buffers of equal depth, one between the pins of banks
-  0 and 1, one between banks 2 and 3 and one over the engine's pin. The
-  blocks' routed views carry their trees' insertion delay on the clock pin,
+- At the top, one BUFx16f beside the ``clk`` port drives everything, so
+  the port's model driver (a BUFx2) sees a single small load. With three
+  loads and 140 um of wire on it, the port took 45.6 ps and 131 ps of slew
+  at SS (run T15).
+- The blocks' clock pins leave the tree builder too and hang on a planned
+  trunk: a BUFx16f beside the root buffer drives one wire west along the
+  channel to a BUFx16f over the middle of the bank row. That split drives
+  three BUFx12 of equal depth, one over the engine's pin and one halfway
+  between the pins of two banks on each side, so the four banks see equal
+  branches. A trial with no branch buffer for the engine, whose own tree
+  adds about 25 ps more than a bank's, put its registers 31 ps before the
+  banks' at SS after routing. The blocks' routed views carry their trees' insertion delay on the clock pin,
   so the arrival there is the blocks' registers' arrival. The earlier side,
   the top's registers or the blocks', then gets buffers at its root until
-  the two means at SS lie within 10 ps.
+  the two means at SS lie within 10 ps: a BUFx16f ahead of everything but
+  the trunk, or a BUFx4 at the trunk's start. The old trunk, a BUFx12 every
+  50 um, reached the pins at 265 to 286 ps at SS.
 - The top's fences cover the north strip and both side regions, and the
   detailed placer keeps every cell that is not a member out of a fence. The
   tree builder puts the north station's leaf buffers beside their
@@ -74,22 +82,41 @@ their reasons:
   registers over 308 to 578 ps at SS. Before each legalization at the top,
   every new cell now joins the fence that it stands in, which brought the
   spread to 308 to 444 ps in the same trial.
-- At the top, the north strip's registers (station 2) get a tree of their
-  own. A chain of three BUFx16f from the ``clk`` port climbs the east region,
-  where the top owns every layer, and enters the strip at its east end. Built
-  as one tree with the rest, the clock crossed the bank row twice on the way
-  to some of station 1's leaves, because legalization moved upper levels of
-  the tree from over the banks into the north strip (run T6, latest group
-  638.6 ps at SS). The tree builder is told to add no insertion delay, since
-  it counted the chain's whole tree as one sink's insertion delay and put
-  twelve BUFx12 ahead of the register tree to meet it.
-- At the top, every clock load more than 100 um from its driver gets a
-  BUFx16f of its own beside that driver. A group of registers on one driver
-  that is early against the latest group at SS then gets BUFx4 delay buffers,
-  one for each 20 ps that it lacks, at most 16. The balance reads every clock
-  wire across the bank row as M7 with its extracted 31 ohm/um and 0.18
-  fF/um, because on M5's estimate station 2 ended 100 ps after the port
-  registers' mean in run T5.
+- The north strip's registers (station 2) get a tree of their own. A chain
+  of three BUFx16f from the root climbs the east region, where the top owns
+  every layer, and enters the strip at its east end. Built as one tree with
+  the rest, the clock crossed the bank row twice on the way to some of
+  station 1's leaves (run T6). Station 1 gets a tree of its own too, from a
+  BUFx16f at the middle of its rows, and so do the east region's registers
+  (the control node's and the reset pipeline's, 19 in all). The register
+  tree is rooted mid-die, so it reached those 50 ps after the rest,
+  although they stand beside the ``clk`` port, and their pairs with the
+  engine and the banks were the worst across the partition edges.
+- The three inputs stay off the port while the builder runs, and a clock of
+  its own at each of the three roots has it build their trees. On the port, the
+  builder counted the north chain's whole tree as one sink's insertion
+  delay and put twelve BUFx12 ahead of the register tree to meet it, which
+  is why the tree was once built with ``-no_insertion_delay``. Without that
+  flag the builder hangs each clock gate early by the delay of its own gate
+  and gated branch. With it, the 39 gates hung on leaves like registers,
+  their registers came 80 to 100 ps after the rest, and 892 delay buffers
+  brought the rest to them (run T15).
+- Every clock load more than 100 um from its driver gets a BUFx16f of its
+  own beside that driver, except on the planned wires (root, trunk and
+  north chain).
+- The top's registers are then balanced group by group, a group being a
+  clock gate with its registers or the registers on one driver. The target
+  is the arrival at SS that 90% of the registers on ungated leaves reach. A
+  group more than 10 ps early gets BUFx4 delay buffers, one for each 25 ps
+  that it lacks, in front of its driver or gate. The east region and
+  station 1 are moved as wholes instead, by BUFx4 at their roots: the east
+  region to the mean of the other registers, station 1 to at least 30 ps
+  before it (Station 1 and the fill bus below).
+- The root, trunk and north chain wires run alone through the channel and
+  the east region, and extract at about 20 ohm/um and 0.08 fF/um, half the
+  placement estimate's capacitance. Once the tree exists, every placement
+  estimate reads them as such, the hold repair's too, so that repair sees
+  the clock that the balance saw.
 - The port budgets count from the registers' mean clock arrival, which exists
   only once the tree is built. The flow SDC is read again after the build
   with ``::clock_tree_built`` set to 1, so every port delay refers to a
@@ -101,6 +128,55 @@ their reasons:
   block. The scan enable is left free in the flow SDC, so the shift paths
   (QN to SI of the next flop) get hold repair too, and most hold buffers go
   there.
+
+Station 1 and the fill bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``fill_in`` ports' input delay counts from the register nearest the
+mean clock arrival, with no minimum delay, and the hold check takes that
+register's early clock (0.95) against station 1's late one (1.05). At FF,
+with about 225 ps of insertion, the derates alone cost about 22 ps, and the
+10 ps of hold uncertainty, about 6 ps of hold time and the 15 ps repair
+margin come on top, against the 25 ps that the port and its buffer give. A
+station flop therefore needs no hold buffer only when it is clocked about
+27 ps before the mean at FF, which the station's own tree reaches about 45
+ps before the mean at SS. Station 1's flops are port registers, and
+sign-off holds every port register within 50 ps of the mean at each
+corner. Trials on the same placement, at the tree stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Station 1 ahead of the other registers, SS
+     - Earliest station flop against the mean, SS
+     - Station mean against the mean, FF
+     - Hold buffers on ``fill_in`` at the tree stage
+   * - 28 ps, BUFx4 steps, before the east region's tree
+     - -32.5 ps
+     - -22.0 ps
+     - 208
+   * - 33 ps, BUFx16f steps, before the east region's tree
+     - -35.6 ps
+     - -19.8 ps
+     - 318
+   * - 38 ps, BUFx16f steps
+     - -40.6 ps
+     - -18.0 ps
+     - 377
+   * - 33 ps, BUFx4 steps (the flow)
+     - -36.6 ps
+     - -19.9 ps
+     - 305
+   * - 51.5 ps, BUFx16f steps
+     - -52.5 ps, over the port skew limit
+     - -30.2 ps
+     - 106
+
+A chain of BUFx16f gains less lead at FF for its lead at SS than one of
+BUFx4, and the count follows the lead at FF, and the register that the SDC
+picks as its reference, more than the lead at SS. The flow aims at least
+30 ps ahead at SS with BUFx4, which leaves room under the port skew limit,
+so the fill bus keeps about 300 hold buffers from the tree stage.
 
 Routing
 -------

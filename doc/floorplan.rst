@@ -249,10 +249,9 @@ stage added no repeater. It stays in the flow for what the plan does not
 cover: it cuts a net still over the limit with a BUFx16f halfway along its
 routed path, and resizes a slow small driver.
 
-The clock reaches station 2 on the same kind of wire. The tree's leaf balance
-therefore reads each clock wire across the row with M7's extracted
-resistance and capacitance per micron, and every other clock wire with M5's
-estimate.
+No clock wire crosses the bank row. The north strip's registers have a tree
+of their own, fed by a chain of BUFx16f up the east region, where the top
+owns every layer.
 
 The top's grid has M1 and M2 rails, M5 and M6 straps in its own areas, M7 straps
 of 0.544 um every 10.368 um, and the M8 and M9 mesh of 1.6 um straps every 10 um,
