@@ -163,3 +163,103 @@ clock (0.95) against the station's late one (1.05). At FF, with about 270 ps
 of insertion, that is 27 ps, and with the 10 ps of hold uncertainty, about
 6 ps of hold time and the flow's 15 ps repair margin, each bit needed about
 35 ps more than its port buffer gives.
+
+Trials at the tree stage
+------------------------
+
+Each trial ran the tree stage (``flow/cts.tcl`` with the level's script of
+the time) in a scratch folder on C1's placement, which the tree does not
+change. Figures are the stage's own, on placement estimates; "hold buffers"
+is the hold repair's count at the end of the stage (C1: 2,134).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Feed, delay and balance buffers
+     - Hold buffers
+     - Outcome
+   * - C1
+     - as released
+     - 909
+     - 2,134
+     - gates' registers 80 to 100 ps after the rest
+   * - 1
+     - root buffer at the port, planned trunk; each gate fed through a BUFx8 from the tree net nearest its need
+     - 72
+     - 2,695
+     - 30 feeds on one upper net slowed it by 60 ps; 122 groups over 10 ps late
+   * - 2
+     - gates on a branch of their own from the root
+     - 87
+     - 2,018
+     - fence gates still 21 to 24 ps late, feeds made other leaves late
+   * - 3
+     - gates hung on their leaf's ancestors
+     - 35
+     - 2,411
+     - the ancestors stand in the channel, 60 to 90 um from the gates; gates 70 to 87 ps late
+   * - 4
+     - builder counts insertion delays; north strip built under a clock of its own
+     - 69
+     - 1,349
+     - gates within 13 ps of the target; 4 east leaves 35 to 60 ps late
+   * - 5
+     - station 1 on a tree of its own; the long clock wires estimated as extracted in every placement estimate, the hold repair's too
+     - 79
+     - 1,247
+     - ``fill_in`` hold buffers 683 to 208
+   * - 6 (T16)
+     - station 1 moved by BUFx16f to 33 ps ahead (commit e385b38)
+     - 80
+     - 1,359
+     - see run T16
+
+Trials 1 to 3 tried to move the gates after the build, and each one loaded
+the upper nets of a tree whose upper levels stand in the channel, far from
+the gates in the west region. The builder does this itself once the north
+strip's chain no longer stands on the port during the build: it hangs the
+39 gates on a tree of their own ("clock net clk for macros has 39 sinks"),
+balanced against the registers with each gate's branch counted. The group
+balance that remains added about 80 buffers against 909.
+
+Run T16, stopped in routing
+---------------------------
+
+T16 is the top at e385b38, in a clean clone whose partitions were rebuilt
+from the same commit (their netlists, DEF, views and SPEF equal C1's). Its
+tree stage matched trial 6. A scratch route of the same tree database
+(six threads) gave no overflow, 90 hold buffers at global route against
+C1's 132, no router marker, and after extraction setup +29.8 ps at
+``u_bank0/scan_out[1]`` and +54.1 ps at the worst gate enable (C1 +14.6).
+``scripts/clock_skew`` on that routed database found 5 of 748 pairs over
+40 ps at SS:
+
+.. code-block:: text
+
+   clk       top            2142    336.3    362.3    417.3
+   clk       u_bank0        2111    380.8    388.5    441.3
+   clk       u_engine       3409    337.6    357.4    396.1
+   -48.7 u_engine in  u_reset/reset_n -> u_engine/rst_n_q
+   -48.1 u_engine in  u_control/error_clear[0] -> u_engine/error_clear_q[0]
+    47.9 u_engine out u_engine/u_counters/error_idle -> u_control/error_idle_q
+
+Two causes: the engine, with no branch buffer of its own, came 31 ps before
+the banks, and the 19 registers of the control node and the reset pipeline
+in the east region came 50 ps after the rest, because the register tree is
+rooted mid-die and reaches the east region last, although it lies beside
+the port. T16 was stopped. The engine now has a BUFx12 branch like the
+banks, and the east region a tree of its own, brought to the mean of the
+other registers by BUFx4 at its root (commit b99c3ec). The station's steps
+became BUFx4 as well, which gained 2 ps more lead at FF for the same lead at
+SS:
+
+.. code-block:: text
+
+   cts: clock group target 334.6 ps at SS, from 656 registers on ungated leaves (279.1 to 337.8 ps)
+   cts: east at 114.8 ps at SS, the other registers at 335.5 ps, 9 delay buffers
+   cts: station at 203.3 ps at SS, the other registers at 334.7 ps, 4 delay buffers
+   cts: station at 301.4 ps at SS, the other registers at 334.6 ps, 0 delay buffers
+   cts: 2 balance buffers
+   [INFO RSZ-0032] Inserted 1286 hold buffers.
