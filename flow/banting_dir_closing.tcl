@@ -295,8 +295,37 @@ if {[sta::max_slew_violation_count] > 0 && $slow_pins eq {}} {
   error "closing: [sta::max_slew_violation_count] slew violations, none read from the report"
 }
 puts "closing: pass $pass, [llength $slow_pins] pins over their slew limit"
+
+# SLOW PATHS
+# The top aims at 30 ps of setup at SS, and the ECO round repairs to its
+# 10 ps margin. So a buffer or inverter on a path under setup_target that
+# drives a long wire, one that takes more than slow_wire to its next pin,
+# takes a strong size too. In run C2 that was the bank's scan output to its
+# port on the east edge, through a BUFx3 and a BUFx5, at +10.6 ps.
+set setup_target 35.0
+set slow_wire 15.0
+set setup_pins {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $setup_target] {
+  set points [get_property $path_end points]
+  for {set index 0} {$index < [llength $points] - 1} {incr index} {
+    set point [lindex $points $index]
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output" || [$pin instance] eq "NULL"} {
+      continue
+    }
+    set wire [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] - [get_property $point arrival]}]
+    set cell [get_property [$pin instance] ref_name]
+    if {$wire > $slow_wire && [regexp {^(INV|BUF)x(\d+)} $cell match kind size]
+        && $size < ($kind eq "INV" ? 8 : 12) && ![[sta::sta_to_db_inst [$pin instance]] isDoNotTouch]} {
+      lappend setup_pins [get_full_name $pin]
+    }
+  }
+}
+set setup_pins [lsort -unique $setup_pins]
+puts "closing: pass $pass, [llength $setup_pins] drivers of long wires on paths under $setup_target ps"
 report_crossings $reports/6_closing_${pass}_crossings_before.txt
-if {$slow_pins eq {}} {
+if {$slow_pins eq {} && $setup_pins eq {}} {
   write_db $level_dir/6_closing.odb
   read_extracted_parasitics $level_dir/6_closing.spef
   exit
@@ -342,6 +371,21 @@ foreach name $slow_pins {
   } else {
     dict lappend slow_nets $net {}
   }
+}
+
+foreach name $setup_pins {
+  set pin [get_pins $name]
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $resized [$inst getName]] || ![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master match kind vt]} {
+    continue
+  }
+  set strong [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx8" : "BUFx12f"}]_ASAP7_75t_$vt]
+  $inst swapMaster $strong
+  dict set resized [$inst getName] 1
+  dict set touched [$net getName] $net
+  puts "closing: [$inst getName] from $master to [$strong getName], on a slow path"
 }
 
 # REPEATERS
