@@ -282,8 +282,32 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets route
 global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE
+# The router can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the round did not touch. That pin's nets then
+# lose their wires too, and the router runs again, at most twice more.
 level_routing_layers
-detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+    break
+  }
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {$attempt >= 2 || $blocked eq {}} {
+    error $message
+  }
+  foreach {match name} $blocked {
+    set inst [$block findInst [file dirname $name]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: $name had no access point, the nets of [$inst getName] routed again"
+  }
+}
 set markers 0
 if {[file exists $reports/6_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [exec cat $reports/6_eco_drc.rpt]]
