@@ -244,6 +244,16 @@ ECO
   tracks that the route stage moves onto the macro pins (``DRT-0206``). The
   do-not-touch marks are cleared before fill, since ``global_connect`` skips
   such cells.
+- The detailed router can stop on a pin that it finds no access point for
+  (``DRT-1231``), on a net that the round did not touch. The top's round
+  stopped so on a station 1 flop's D pin after its hold repair (run C2).
+  That pin's cell then loses its nets' wires and the router runs again, at
+  most twice more.
+- The top's closing stage, after the round, cuts nets still over their slew
+  limit and resizes slow small drivers. It also gives a strong size to a
+  buffer or inverter on a path under 35 ps of setup at SS that drives a
+  wire of more than 15 ps, because the top aims at 30 ps of setup and the
+  round repairs to its 10 ps margin.
 
 Results
 -------
