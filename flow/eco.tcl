@@ -287,7 +287,8 @@ global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion
 # lose their wires too, and the router runs again, at most twice more.
 level_routing_layers
 for {set attempt 0} {1} {incr attempt} {
-  if {![catch {tee -variable route_log {detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1}} message]} {
+  set route [list detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  if {![catch {tee -variable route_log $route} message]} {
     break
   }
   set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
