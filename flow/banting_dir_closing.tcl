@@ -324,14 +324,40 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 set setup_pins [lsort -unique $setup_pins]
 puts "closing: pass $pass, [llength $setup_pins] drivers of long wires on paths under $setup_target ps"
+
+# ROUTER MARKERS
+# The clock tree's nets carry the builder's double spacing. Beside the ECO
+# round's hold buffers the router could not keep it from the rails on M1
+# and M2, and it left 474 markers on 199 nets, most of them the roots of
+# gated branches. So in the first pass every net that the ECO round's
+# report names loses its wires, and a clock net its double spacing.
+set marked_nets {}
+if {$pass == 1 && [file exists $reports/6_eco_drc.rpt]} {
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $reports/6_eco_drc.rpt]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "closing: $name from the ECO round's router report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set marked_nets $name $net
+    }
+  }
+}
+puts "closing: pass $pass, [dict size $marked_nets] nets with router markers"
 report_crossings $reports/6_closing_${pass}_crossings_before.txt
-if {$slow_pins eq {} && $setup_pins eq {}} {
+if {$slow_pins eq {} && $setup_pins eq {} && $marked_nets eq {}} {
   write_db $level_dir/6_closing.odb
   read_extracted_parasitics $level_dir/6_closing.spef
   exit
 }
 
 set touched {}
+dict for {name net} $marked_nets {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+  dict set touched $name $net
+}
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
