@@ -6,19 +6,19 @@ banting_dir,bench_fill_latency,2
 banting_dir,bench_hit_latency,9
 banting_dir,bench_notice_latency,13
 banting_dir,bench_request_rate,1
-banting_dir,cell_area_um2,1737.28
+banting_dir,cell_area_um2,1592.19
 banting_dir,core_area_um2,62857.7
 banting_dir,die_area_um2,63950.1
 banting_dir,excepted_endpoints,52
 banting_dir,exceptions,14
-banting_dir,hold_slack_ns,0.009873
+banting_dir,hold_slack_ns,0.013613
 banting_dir,max_delays_ns,1
 banting_dir,period_ns,1
-banting_dir,power_mw,112.342
-banting_dir,setup_slack_ns,0.014577
+banting_dir,power_mw,110.604
+banting_dir,setup_slack_ns,0.064133
 banting_dir,synth_cells,6135
 banting_dir,timed_endpoints,10874
-banting_dir,wire_length_um,164972
+banting_dir,wire_length_um,156942
 dir_bank,bench_ack_rate,8
 dir_bank,bench_completion_latency,6
 dir_bank,bench_cycles,7799
