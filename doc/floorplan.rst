@@ -289,7 +289,13 @@ stitched again, area by area (west region, channel, north strip, east
 region), and inside an area leaf by leaf in falling order of mean clock
 arrival at FF, keeping its first and last flops. A step between leaves then
 reaches a register clocked no later than the one before it, and in run T15
-the shift paths took 1,279 hold buffers.
+the shift paths took 1,279 hold buffers. On release 1.1's tree (run C2) they
+take 1,013, of which 839 sit between flops on one leaf, where the two flops
+share their whole clock path. There a step's hold slack is the flop's clock
+to QN at FF less the uncertainty and the hold time, 10 to 20 ps, and the
+15 ps repair margin gives each step below it a buffer; no order of the chain
+changes that. A lockup latch would take the place of one buffer at a step
+between leaves and cannot help inside one, so the chains have none.
 
 The top's flow SDC leaves ``scan_en`` free and bounds it at 3 ns, the shift
 mode's input delay, so that repair sees the shift paths. Both partitions'

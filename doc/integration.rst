@@ -6,9 +6,10 @@ built in ASAP7 for 1.0 GHz. The chip carries 32 slices, each placed as one
 hard macro with its own power mesh on M8 and M9. These notes give what chip
 integration must provide around a slice and where the views for it are.
 
-Every figure here is from run C1, the release build of all three levels from
-a clean checkout (``runs/release.rst``), and the tables in ``handoff/`` are
-its own. Every timing figure rests on the typical-only SRAM views with 10%
+Every figure here is from run C2, the release 1.1 build of all three levels
+(``runs/release.rst``), and the tables in ``handoff/`` are its own. C2
+rebuilt the partitions to the same netlists, DEF and views as release 1.0's
+run C1, so their figures are C1's too. Every timing figure rests on the typical-only SRAM views with 10%
 derates, so it is an estimate.
 
 Placement
@@ -105,10 +106,11 @@ levels because their drops add:
    * - ``banting_dir``
      - 2.0%
      - the bumps on M9
-     - VDD 1.33% (9.3 mV), VSS 1.23% (8.6 mV)
-     - C1
+     - VDD 1.33% (9.3 mV), VSS 1.22% (8.6 mV)
+     - C2
 
-The whole slice draws 112.3 mW at TT in the workload run's activity.
+The whole slice draws 110.6 mW at TT in the workload run's activity, of which
+the top's own cells draw 6.8 mW.
 
 Clocks
 ------
@@ -134,32 +136,32 @@ Insertion delay from each clock pin to the top's registers:
    * - ``clk``
      - SS
      - 2,142
-     - 435.4
-     - 460.6
-     - 490.7
+     - 347.8
+     - 373.3
+     - 389.3
    * - ``clk``
      - FF
      - 2,142
-     - 252.1
-     - 273.2
-     - 301.9
+     - 214.6
+     - 234.8
+     - 250.6
    * - ``ring_clk``
      - SS
      - 38
-     - 61.5
-     - 62.6
-     - 63.6
+     - 69.9
+     - 70.4
+     - 71.0
    * - ``ring_clk``
      - FF
      - 38
-     - 35.0
-     - 36.3
-     - 37.3
+     - 39.3
+     - 39.8
+     - 40.4
 
-The partitions' registers hang on a trunk of their own. The clock reaches
-the banks' pins at 280.6 to 285.5 ps at SS and the engine's at 265.3 ps, and
-their own trees add a mean of 214.4 ps in the bank and 239.8 ps in the
-engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
+The partitions' registers hang on a trunk of their own, with equal branches
+to the four banks. The clock reaches the banks' pins at 194.2 to 194.8 ps
+at SS and the engine's at 177.9 ps, and their own trees add a mean of 214.4
+ps in the bank and 239.8 ps in the engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
 
 Resets
 ------

@@ -263,3 +263,116 @@ SS:
    cts: station at 301.4 ps at SS, the other registers at 334.6 ps, 0 delay buffers
    cts: 2 balance buffers
    [INFO RSZ-0032] Inserted 1286 hold buffers.
+
+Run C2: the release 1.1 build
+-----------------------------
+
+C2 is the top at b99c3ec's tree, built in a clean clone on the partitions
+rebuilt from the same commit, at eight threads. Its route stage matched the
+scratch trials. Two stages stopped on the way, and each was fixed in a
+script that only later stages read, so the stages before it stood:
+
+- The ECO round stopped in detailed routing after its 286 hold buffers:
+
+  .. code-block:: text
+
+     [ERROR DRT-1231] Pin u_fill_s1/data_out\[160\]$_DFF_P_/D does not have access point
+
+  The round now takes that pin's cell's nets off and routes again, at most
+  twice more (``flow/eco.tcl``, 41d3880; the partitions' rounds, which
+  never stop so, rebuilt to the same databases). The second route ran, but
+  left 474 markers that no further pass moved, on 199 nets, most of them
+  the roots of gated branches, which carry the builder's double spacing,
+  against the M1 and M2 rails:
+
+  .. code-block:: text
+
+     violation type: Metal Spacing
+       srcs: net:clknet_0_u_fence\/g_entry\[2\].entry_clk net:VDD
+       bbox = (18.0940, 73.7190) - (18.1310, 73.7460) on Layer M2
+
+- The closing stage's first pass now takes every net that the ECO round's
+  router report names off, and a clock net its double spacing
+  (d32b5d3). It also gives a strong size to a buffer on a slow path that
+  drives a long wire (36848ed), because the route stage had left the bank's
+  scan output to its port at +10.6 ps behind a BUFx3 and a BUFx5. Its
+  first pass routed 224 nets again and ended with no marker, its later
+  passes had nothing left but two slow pins:
+
+  .. code-block:: text
+
+     closing: pass 1, 199 nets with router markers
+     closing: place985 from BUFx5_ASAP7_75t_L to BUFx12f_ASAP7_75t_L, on a slow path
+     closing: detailed_route markers 0
+     closing: pass 3, 0 pins over their slew limit
+
+Figures of ``scripts/top_figures`` on C2's final database and its sign-off
+run, against the baseline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C1
+     - C2
+   * - Partitions' ``clk`` pins at SS
+     - 265.3 to 285.5 ps
+     - 177.9 to 194.8 ps
+   * - Top's registers at SS, min / mean / max
+     - 435.4 / 460.6 / 490.7 ps
+     - 347.8 / 373.3 / 389.3 ps
+   * - Top's registers at FF, min / mean / max
+     - 252.1 / 273.2 / 301.9 ps
+     - 214.6 / 234.8 / 250.6 ps
+   * - Station 1 at SS, mean
+     - 457.6 ps
+     - 356.2 ps
+   * - Worst setup at SS, ``func`` (top, partitions as views)
+     - +14.6 ps, a gate enable
+     - +64.1 ps, the same gate enable
+   * - Worst setup to a clock gate enable
+     - +14.6 ps
+     - +64.1 ps
+   * - Clock tree buffers
+     - 525
+     - 486
+   * - Clock balance buffers (delay, station, east and root)
+     - 909
+     - 52
+   * - Hold buffers, functional paths
+     - 1,579
+     - 1,073
+   * - of them on ``fill_in``
+     - 1,164
+     - 852
+   * - Hold buffers, shift paths
+     - 1,279
+     - 1,013
+   * - Cells, taps and end caps left out
+     - 11,528
+     - 9,880
+   * - Top's own power at TT
+     - 8.566 mW
+     - 6.829 mW
+   * - Its clock network (buffers, gates, register clock pins)
+     - 4.671 mW
+     - 3.026 mW (-35%)
+   * - of it clock tree and balance buffers
+     - 3.394 mW
+     - 1.751 mW
+
+The gate enables keep their worst place but gain 50 ps: the launching egress
+register now sits on an undelayed leaf (398.8 ps at SS), while the gate's
+clock pin is clocked 133 ps before it by its own branch, where C1 had 231.
+
+The shift-path hold buffers by chain step, C1 and C2: one leaf 869 and 839,
+leaves of one area 377 and 145, two areas 8 and 3, the ring chain 23 and 24,
+after a ``scan_in`` port 2 and 2. Inside a leaf the launching and capturing
+flops share their whole clock path, so the hold slack of a step is the
+flop's clock to QN at FF (about 29 ps) less the 10 ps of uncertainty and
+about 5 ps of hold time, 10 to 20 ps before repair. The 15 ps repair margin
+takes a buffer for every step below it. That is set by the cells and the
+margin, not by the stitching. A lockup latch (``DLL``, which the scan bench
+models from its Liberty function) would replace one hold buffer by one latch
+at a step between leaves, and it cannot help inside a leaf, so none is
+used.
