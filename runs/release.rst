@@ -1,5 +1,104 @@
-Release build C1
-================
+Release builds
+==============
+
+Release build C2 (release 1.1)
+------------------------------
+
+C2 builds release 1.1, commit 2b8be5f, in a clean clone that began with an
+empty ``build/``, and signs it off in one ``make signoff RELEASE=1``, which
+runs ``signoff run --release`` at each level. The clone stood beside the
+lock folder, so sign-off's lock check ran at every level.
+
+The build went in steps, because the top's flow was fixed while it ran
+(``runs/clock_tree.rst``, run C2):
+
+.. code-block:: text
+
+   make -j 2 views-final-dir_bank views-final-inv_engine   c6d2bc3, 11:28 to 12:40
+   make -j 2 final-banting_dir (top to its ECO round)       b99c3ec, 13:16 to 14:26, ECO round stopped (DRT-1231)
+   partitions' ECO rounds again, top ECO round again        3773eb2, 14:27 to 14:52, stopped: report path not substituted
+   partitions' ECO rounds again, top ECO round again        41d3880, 14:53 to 15:56, 474 router markers left
+   top closing stage, stopped in its first pass             41d3880, 15:57 to 15:58
+   top closing and final stages                             d32b5d3, 16:00 to 16:35
+   make handoff                                             16:35 to 16:37
+   signoff run signoff/banting_dir.toml --record            9e06ceb, after the partitions' own runs
+   make signoff RELEASE=1                                   2b8be5f, 17:26 to 18:05
+
+Each step ran only the stages whose inputs had changed, by their digests,
+and ``make signoff`` at 2b8be5f found every stage up to date. The
+partitions' ECO rounds ran again for the change to ``flow/eco.tcl`` and
+wrote the same databases, so their final stages stood. A clean run at
+2b8be5f takes the same stages with the same inputs.
+
+The partitions' netlists, DEF, routed timing views and abstracts are the
+same bytes as C1's, and so are their final SPEF files but for the date line.
+Their GDS differ only in the timestamps that each structure carries.
+
+.. code-block:: text
+
+   SIGNOFF PASS dir_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS inv_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS banting_dir: 31 passed; not applicable: frozen, antenna, faults
+   signoff: every level signed off and every own check passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dir_bank``
+     - ``inv_engine``
+     - ``banting_dir``
+   * - Setup slack at SS (ns)
+     - 0.018286
+     - 0.010526
+     - 0.064133
+   * - Hold slack at FF (ns)
+     - 0.011211
+     - 0.013398
+     - 0.013613
+   * - Static IR drop, VDD / VSS
+     - 0.211% / 0.231% (limit 1%)
+     - 0.625% / 0.659% (limit 1%)
+     - 1.331% / 1.221% (limit 2%)
+   * - Port skew at SS, ``clk``
+     - --
+     - --
+     - 25.4 ps (limit 50)
+   * - Register clock slew at TT
+     - --
+     - --
+     - 33.6 ps (limit 60)
+   * - Power at TT (mW)
+     - 22.6
+     - 13.2
+     - 110.6
+   * - Mutants caught, all / control
+     - 30 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The engine's one survivor is the sent-queue clock gate's clock pin, which
+only the extra bench ``tb/sent_queue_binds.sv`` catches, and a release counts
+the main bench alone. The top's record in ``runs/signoff.csv`` was renewed
+from this build by a ``--record`` run before ``make signoff``; the
+partitions' records were not renewed.
+
+The own checks on the same build:
+
+.. code-block:: text
+
+   scan_shift: PASS banting_dir: 15 chains shifted 1471 times at 100 MHz with scan_en high
+   scan_shift: PASS dir_bank: 2 chains shifted 1454 times at 100 MHz with scan_en high
+   scan_shift: PASS inv_engine: 4 chains shifted 1252 times at 100 MHz with scan_en high
+   FOUR-STATE PASS: 13068 samples, every checked output known after reset
+   PASS slvt: 220 of 9880 standard cells, 2.2% (1.5% of their area), limit 32%
+   FLAT TIMING PASS       func +12.5 / +11.2 ps, shift +776.2 / +14.4 ps
+   all: 748 pairs, 0 over 40 ps, skew -22.1 to 13.0 ps     (SS)
+   all: 748 pairs, 0 over 40 ps, skew -25.4 to 32.4 ps     (FF)
+   CLOCK SKEW PASS
+
+Release build C1 (release 1.0)
+------------------------------
 
 C1 rebuilds all three levels from a clean checkout and signs them off in one
 ``make signoff RELEASE=1``, which runs ``signoff run --release`` at each
@@ -47,7 +146,7 @@ by side:
      - top 25 min, partitions 9 min, own checks 5 min
 
 Reproduction
-------------
+~~~~~~~~~~~~
 
 The rebuilt databases equal those that were signed off before. Each level's
 synthesized netlist, the partitions' routed timing views and abstracts, and
@@ -57,7 +156,7 @@ hand-off tables that ``make handoff`` wrote equal the committed ones under
 ``handoff/`` apart from their first line, which names the build folder.
 
 Sign-off
---------
+~~~~~~~~
 
 ``signoff run signoff/LEVEL.toml --release`` at each level, the last lines of
 ``build/signoff/LEVEL.log``:
@@ -114,7 +213,7 @@ folder stands beside it; ``signoff lock`` in the project's tree at the same
 configuration said ``LOCK PASS`` (0 of 3 locked files missing or changed).
 
 Own checks
-----------
+~~~~~~~~~~
 
 ``scripts/signoff.sh`` ran them on the same build after the three sign-off
 runs, and every one passed:
@@ -145,7 +244,7 @@ runs, and every one passed:
      - bank 3.4%, engine 4.6%, top 2.0% of cells (limit 32%)
 
 Mutants
--------
+~~~~~~~
 
 The bench at 66ee70a checks the order of completions inside each bank
 (``test=ready_toggle``), as the interface notes now state it. The two
@@ -179,7 +278,7 @@ extra bench in every run but a release, so here it survives, within the
 bars.
 
 Not run or left open
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - Antennas are not judged: the kit has no antenna rules. The partitions'
   ``levels`` check has no hardened block below it.

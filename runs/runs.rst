@@ -429,3 +429,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - DRC and LVS pass at every level
      - 1,620.0 (bank), 3,487.1 (engine), 1,737.3 std (top) (sign-off)
      - `release <release.rst>`_
+   * - T16
+     - e385b38
+     - ``banting_dir``
+     - clock tree rebuilt (root buffer, planned trunk, gates hung by the builder, station 1's own tree); stopped in detailed routing after a scratch route of the same tree read 5 of 748 partition-edge pairs over 40 ps
+     - +29.8 (scratch route, flow)
+     - 0
+     - +3.9 ps at FF (global route, flow)
+     - 0
+     - 0 router markers (scratch route)
+     - --
+     - `clock tree <clock_tree.rst>`_
+   * - C2
+     - 2b8be5f (top's tree from b99c3ec)
+     - all three levels
+     - release 1.1: partitions rebuilt to the same netlists, DEF and views as C1, the top rebuilt; ``make signoff RELEASE=1``: SIGNOFF PASS at every level, every own check passes
+     - +64.1 (top) (sign-off)
+     - 0
+     - +13.6 ps at FF (top, sign-off)
+     - 0
+     - DRC and LVS pass at every level
+     - 1,592.2 std (top) (sign-off)
+     - `clock tree <clock_tree.rst>`_, `release <release.rst>`_
