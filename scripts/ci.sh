@@ -51,7 +51,9 @@ done
 # and a flow that routes up to M7.
 log=build/ci/check_floorplan_bad.log
 mkdir -p build/ci
-if scripts/check_floorplan dir_bank tests/cases/floorplan_bank_pin_north.def \
+python3 tests/cases/floorplan_bank_pin_north.py > build/ci/floorplan_bank_pin_north.def ||
+  failed+=("check_floorplan bad case written")
+if scripts/check_floorplan dir_bank build/ci/floorplan_bank_pin_north.def \
     tests/cases/floorplan_bank_settings_m7.tcl > "$log" 2>&1; then
   echo "ci: check_floorplan passed a bad floorplan, see $log"
   failed+=("check_floorplan bad case")

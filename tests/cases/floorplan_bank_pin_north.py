@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes floorplan_bank_pin_north.def, the floorplan check's bad bank.
+"""Writes the floorplan check's bad bank as DEF on standard output.
 
 The bank's ports in declaration order stand on the south edge, one every
 0.144 um from x = 1.08 um, except req_credit, which stands on the north
@@ -46,7 +46,6 @@ def pins():
 
 def main():
     lines = [
-        "# Written by floorplan_bank_pin_north.py.",
         "VERSION 5.8 ;",
         'DIVIDERCHAR "/" ;',
         'BUSBITCHARS "[]" ;',
