@@ -38,7 +38,7 @@ level_env = LEVEL=$(1) THREADS=$(call threads,$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) L
 # The picture is drawn without a display.
 openroad = env $(call level_env,$(1)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -exit
 settings = $(1) $(call threads,$(1)) $(VT_LIST) $(CLOCK_PERIOD) $($(1)_MACROS) $($(1)_BLOCKS) $(call sdc,$(1))
-common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $(wildcard $(dir $(call sdc,$(1)))*)
+common_tcl = flow/setup.tcl flow/$(1).tcl $($(1)_TCL) flow/$(1).mk $(wildcard $(dir $(call sdc,$(1)))*)
 
 # Stage targets are never files, so each one runs its stage script, which
 # skips the work when the digest of its inputs is unchanged.
@@ -84,7 +84,7 @@ $(LEVELS:%=global-%): global-%: pdn-%
 	$(call openroad,$*) flow/global.tcl
 
 $(LEVELS:%=place-%): place-%: global-%
-	@STAGE_INPUTS="$(BUILD)/$*/4_1_global.odb flow/place.tcl $(call common_tcl,$*) $(call views,$*)" \
+	@STAGE_INPUTS="$(BUILD)/$*/4_1_global.odb flow/place.tcl flow/spares.tcl $(call common_tcl,$*) $(call views,$*)" \
 	STAGE_SETTINGS="$(call settings,$*)" \
 	STAGE_OUTPUTS="$(BUILD)/$*/4_place.odb $(BUILD)/$*/4_place.png" \
 	flow/stage.sh $(BUILD)/$*/4_place.sha256 $(BUILD)/$*/logs/4_place.log \

@@ -1650,3 +1650,5 @@ proc global_route {args} {
   }
   stock_global_route {*}$args
 }
+
+source flow/banting_dir_spares.tcl

@@ -18,6 +18,15 @@ set placement_density 0.62
 # SCAN
 set scan_chains {clk rest}
 
+# SPARE CELLS
+# The mix follows the bank's netlist, flops first. AO22 stands in for a
+# two-input mux, which the library lacks.
+set spare_group {
+  SDFHx1 3 INVx2 3 AO21x1 2 AND2x2 2 AO22x1 2 XNOR2x1 1 XOR2x1 1 AO221x1 1
+  OAI22x1 1 NAND2x1 1 NOR2x1 1 AOI21x1 1 OR4x1 1 BUFx2 1
+}
+set spare_radius 20.0
+
 # Macro m holds ways 2m and 2m+1 and sits m macros above the core's south
 # edge. R0 puts the pins on the west side, towards the logic. Abutted macros
 # leave rd_out[0], 48 nm above a macro's edge, within M4's wide-metal spacing

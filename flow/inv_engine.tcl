@@ -17,6 +17,15 @@ set placement_density 0.64
 # SCAN
 set scan_chains {clk rest}
 
+# SPARE CELLS
+# The mix follows the engine's netlist, flops first. AO22 stands in for a
+# two-input mux, which the library lacks.
+set spare_group {
+  SDFHx1 6 INVx2 5 AND2x2 5 OA21x2 3 XNOR2x1 3 AND3x1 2 AO21x1 2 MAJx2 2
+  NOR2x1 2 XOR2x1 2 AO22x1 2 NAND2x1 2 OAI21x1 1 AOI21x1 1 BUFx2 1
+}
+set spare_radius 20.0
+
 # The record file stands on the east edge, centred in height, with its pins
 # towards the completion logic on the west. Its bottom edge is the row edge
 # nearest the centre that puts its M4 pins on the M4 tracks. Placed 6 nm off

@@ -37,6 +37,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Placed after repair, fixed, so that detailed placement moves the logic
+# round them and no later stage touches them.
+source flow/spares.tcl
+place_spare_cells
+
 # DETAILED PLACEMENT
 # The displacement limit is in um, x then y.
 detailed_placement -max_displacement $max_displacement

@@ -64,9 +64,9 @@ elif ! grep -q "FAIL pins: 1 ports on the wrong side: {req_credit on north" "$lo
 fi
 
 # OWN CHECKS
-# The four-state reset simulation on the RTL, the cell check and the scan
-# shift on the placed bank, each also on its bad input, which must fail, and
-# the clock skew script on its bad input.
+# The four-state reset simulation on the RTL, the cell, spare cell and scan
+# shift checks on the placed bank, each also on its bad input, which must
+# fail, and the clock skew script on its bad input.
 expect_failure() {
   local name=$1
   local pattern=$2
@@ -91,6 +91,9 @@ expect_failure four_state "FOUR-STATE FAIL" scripts/four_state "$bad_rtl/rtl"
 
 scripts/check_cells dir_bank build/dir_bank/4_place.odb > build/ci/check_cells.log 2>&1 || failed+=("check_cells")
 expect_failure check_cells "FAIL slvt" scripts/check_cells dir_bank tests/cases/cells_bank_slvt_heavy.def
+
+scripts/check_spares dir_bank build/dir_bank/4_place.odb > build/ci/check_spares.log 2>&1 || failed+=("check_spares")
+expect_failure check_spares "FAIL distance" scripts/check_spares dir_bank tests/cases/spares_bank_far.def
 
 scripts/scan_shift dir_bank build/dir_bank/4_place.odb --work build/ci/scan > build/ci/scan_shift.log 2>&1 \
   || failed+=("scan_shift")

@@ -218,9 +218,16 @@ set clock_of [dict create]
 set level [dict create]
 set register_clock [dict create]
 set unclocked {}
+set spares 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set edge [active_edge $pin]
   if {$edge eq ""} {
+    continue
+  }
+
+  # Spare flops have their clock pin tied low until a change uses them.
+  if {[string match spare_* [get_name [$pin instance]]]} {
+    incr spares
     continue
   }
   set name [get_full_name $pin]
@@ -238,6 +245,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clock [get_full_name [$pin instance]] $name
 }
 figure registers [dict size $arrival]
+figure spare_registers $spares
 if {[llength $unclocked] > 0} {
   fail "[llength $unclocked] registers are reached by no clock or by several:\n  [first_lines $unclocked]"
 }

@@ -55,8 +55,9 @@ verdict banting_dir
 
 # OWN CHECKS
 # What the command does not judge: scan shift through every chain, the
-# four-state reset simulation, utilization and SLVT share, flat timing, and
-# clock skew across the partitions' edges with each level's insertion delay.
+# four-state reset simulation, utilization and SLVT share, spare cells, flat
+# timing, and clock skew across the partitions' edges with each level's
+# insertion delay.
 own() {
   local name=$1
   shift
@@ -72,6 +73,7 @@ for level in $levels; do
   own "scan_shift_$level" scripts/scan_shift "$level"
   own "cells_floorplan_$level" scripts/check_cells "$level" "build/$level/2_floorplan.odb"
   own "cells_final_$level" scripts/check_cells "$level" "build/$level/6_final.odb"
+  own "spares_$level" scripts/check_spares "$level" "build/$level/6_final.odb"
 done
 own four_state scripts/four_state
 own flat_timing scripts/flat_timing
