@@ -38,7 +38,8 @@ level_env = LEVEL=$(1) THREADS=$(call threads,$(1)) BLOCK_VIEWS=$(BLOCK_VIEWS) L
 # The picture is drawn without a display.
 openroad = env $(call level_env,$(1)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp openroad -no_init -no_splash -exit
 settings = $(1) $(call threads,$(1)) $(VT_LIST) $(CLOCK_PERIOD) $($(1)_MACROS) $($(1)_BLOCKS) $(call sdc,$(1))
-common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $(wildcard $(dir $(call sdc,$(1)))*)
+# A level's script may source files of its own, which LEVEL_TCL names.
+common_tcl = flow/setup.tcl flow/$(1).tcl flow/$(1).mk $($(1)_TCL) $(wildcard $(dir $(call sdc,$(1)))*)
 
 # Stage targets are never files, so each one runs its stage script, which
 # skips the work when the digest of its inputs is unchanged.

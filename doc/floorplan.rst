@@ -48,7 +48,11 @@ writes its own under ``build/LEVEL``:
      - ``views/LEVEL.lef``, ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
      - abstract and one timing model per corner, each in its own session
 
-The level's own plan (macros, pins, fences, grid) stands in ``flow/LEVEL.tcl``.
+The level's own plan (macros, pins, fences, grid) stands in ``flow/LEVEL.tcl``,
+as procedures that a stage calls where the level defines them. The top's plan
+is split by concern into ``flow/banting_dir.tcl`` and the files that it
+sources, which ``banting_dir_TCL`` in ``flow/banting_dir.mk`` names as inputs
+of its stages.
 ``make place`` builds all three levels, and the top first builds the views of
 both partitions. A stage runs again only when the SHA-256 digest of its inputs
 (scripts, settings, RTL or previous checkpoint, SDC and the files beside it)

@@ -17,8 +17,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 source flow/global_route.tcl
 global_routing_layers
+run_level_hook prepare_level_global_route
 global_route -allow_congestion
-estimate_parasitics -placement
+estimate_placement_parasitics
 foreach corner $::corners {
   read_spef -corner $corner $level_dir/$input.spef
 }
@@ -363,6 +364,25 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Swaps a buffer or inverter on a net to the strong size of its kind and Vt,
+# and returns 0 if it has that size or more already.
+proc strengthen_driver {inst net note} {
+  global resized touched
+  set master [[$inst getMaster] getName]
+  regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master match kind vt
+  set strong [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx8" : "BUFx12f"}]_ASAP7_75t_$vt]
+  regexp {x(\d+)} $master match size
+  regexp {x(\d+)} [$strong getName] match strong_size
+  if {$size >= $strong_size} {
+    return 0
+  }
+  $inst swapMaster $strong
+  dict set resized [$inst getName] 1
+  dict set touched [$net getName] $net
+  puts "closing: [$inst getName] from $master to [$strong getName]$note"
+  return 1
+}
+
 # WEAK DRIVERS
 # A buffer or inverter whose own output is slow takes a strong size of its
 # kind and Vt. Its loads stay on its net.
@@ -381,20 +401,12 @@ foreach name $slow_pins {
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
-  if {![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master match kind vt] || [$inst isDoNotTouch]} {
+  if {![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master] || [$inst isDoNotTouch]} {
     puts "closing: the output $name of a $master left to the repeaters"
     dict lappend slow_nets $net {}
     continue
   }
-  set strong [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx8" : "BUFx12f"}]_ASAP7_75t_$vt]
-  regexp {x(\d+)} $master match size
-  regexp {x(\d+)} [$strong getName] match strong_size
-  if {$size < $strong_size} {
-    $inst swapMaster $strong
-    dict set resized [$inst getName] 1
-    dict set touched [$net getName] $net
-    puts "closing: [$inst getName] from $master to [$strong getName]"
-  } else {
+  if {![strengthen_driver $inst $net ""]} {
     dict lappend slow_nets $net {}
   }
 }
@@ -404,14 +416,10 @@ foreach name $setup_pins {
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   set inst [sta::sta_to_db_inst [$pin instance]]
   set master [[$inst getMaster] getName]
-  if {[dict exists $resized [$inst getName]] || ![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master match kind vt]} {
+  if {[dict exists $resized [$inst getName]] || ![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} $master]} {
     continue
   }
-  set strong [[ord::get_db] findMaster [expr {$kind eq "INV" ? "INVx8" : "BUFx12f"}]_ASAP7_75t_$vt]
-  $inst swapMaster $strong
-  dict set resized [$inst getName] 1
-  dict set touched [$net getName] $net
-  puts "closing: [$inst getName] from $master to [$strong getName], on a slow path"
+  strengthen_driver $inst $net ", on a slow path"
 }
 
 # REPEATERS
@@ -529,7 +537,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -561,6 +569,7 @@ dict for {name net} $touched {
 }
 puts "closing: [dict size $touched] nets routed again"
 global_routing_layers
+run_level_hook prepare_level_global_route
 global_route -allow_congestion -congestion_report_file $reports/6_closing_congestion.rpt
 level_routing_layers
 detailed_route -output_drc $reports/6_closing_drc.rpt -droute_end_iter 64 -verbose 1

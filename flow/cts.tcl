@@ -8,7 +8,7 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # The platform's clock wire estimate is 51 ohm/um, an average of the lower
 # layers. The tree's wires run on M4 to M6, so the estimate is M5's.
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 # MACRO CLOCK PINS
 # The tree builder gives macros a tree of their own, balanced apart from the
@@ -35,9 +35,15 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins held off the tree"
 
 # CLOCK TREE
+# A level that builds more than the builder's tree runs the command itself.
 set buffers [lmap drive {4 8 12} {string cat BUFx${drive}_ASAP7_75t_$primary_tag}]
-clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$primary_tag \
-  -sink_clustering_enable -repair_clock_nets
+set command [list clock_tree_synthesis -buf_list $buffers -root_buf BUFx12_ASAP7_75t_$primary_tag \
+  -sink_clustering_enable -repair_clock_nets]
+if {[llength [info procs build_level_clock_tree]]} {
+  build_level_clock_tree $command
+} else {
+  {*}$command
+}
 
 # A level with hardened blocks clocks their pins from a tree of its own,
 # which place_level_block_clocks in the level's script builds.
@@ -82,15 +88,15 @@ if {[llength [info procs place_level_block_clocks]]} {
     incr index
   }
 }
-detailed_placement -max_displacement $max_displacement
-estimate_parasitics -placement
+legalize_placement -max_displacement $max_displacement
+estimate_placement_parasitics
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists
 # only now, so the SDC is read again with the clock propagated.
 set ::clock_tree_built 1
 read_constraints
-estimate_parasitics -placement
+estimate_placement_parasitics
 report_timing_figures 5_cts_tree
 report_clock_figures 5_cts_tree
 
@@ -99,12 +105,13 @@ report_clock_figures 5_cts_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
+run_level_hook finish_level_hold_repair
 
 # DETAILED PLACEMENT
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 # REPORTS
 report_timing_figures 5_cts

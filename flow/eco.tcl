@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 # extracted parasitics.
 source flow/global_route.tcl
 global_routing_layers
+run_level_hook prepare_level_global_route
 global_route -allow_congestion
-estimate_parasitics -placement
+estimate_placement_parasitics
 foreach corner $::corners {
   read_spef -corner $corner $level_dir/6_route.spef
 }
@@ -207,7 +208,7 @@ proc split_far_loads {pins clock} {
 set far_copies 0
 set rewired [concat {*}[split_far_loads $slow_data_pins 0] {*}[split_far_loads $slow_clock_pins 1]]
 if {$rewired ne {}} {
-  estimate_parasitics -placement
+  estimate_placement_parasitics
   foreach corner $::corners {
     read_spef -corner $corner $level_dir/6_route.spef
   }
@@ -229,6 +230,7 @@ if {$level eq "inv_engine"} {
   set hold_setup_margin 25
 }
 repair_timing -hold -setup_margin $hold_setup_margin -hold_margin $hold_margin -max_utilization 85
+run_level_hook finish_level_hold_repair
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -239,7 +241,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
     $inst setPlacementStatus PLACED
@@ -279,6 +281,7 @@ puts "eco: [llength $changed] cells new or resized, [dict size $nets] nets route
 # keeps the wires that stand and routes the nets that have none. The routed
 # wires fill some tiles beyond the global router's capacity, which the
 # detailed router, working on real tracks, can still resolve.
+run_level_hook prepare_level_global_route
 global_route -allow_congestion -congestion_report_file $reports/6_eco_congestion.rpt
 
 # DETAILED ROUTE

@@ -16,7 +16,7 @@ source flow/scan.tcl
 # The endpoints behind an asynchronous input are bounded by set_max_delay
 # alone, which check_setup does not count, so each endpoint it lists is
 # accepted only if a path delay constrains it.
-estimate_parasitics -placement
+estimate_placement_parasitics
 tee -quiet -variable messages [list check_setup -verbose -unconstrained_endpoints -no_clock]
 puts $messages
 set unconstrained {}

@@ -4,7 +4,7 @@ source flow/$level.tcl
 read_db $level_dir/4_1_global.odb
 read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 # ELECTRICAL REPAIR
 repair_design
@@ -39,10 +39,10 @@ foreach inst [$block getInsts] {
 
 # DETAILED PLACEMENT
 # The displacement limit is in um, x then y.
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 optimize_mirroring
 check_placement -verbose
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 # REPORTS
 report_timing_figures 4_place

@@ -53,6 +53,7 @@ if {[dict size $offsets] == 1 && [dict keys $offsets] != $origin % $step} {
 pin_access
 source flow/global_route.tcl
 global_routing_layers
+run_level_hook prepare_level_global_route
 tee -variable global_messages [list global_route -congestion_iterations 50 \
   -congestion_report_file $reports/6_route_congestion.rpt -verbose]
 estimate_parasitics -global_routing
@@ -75,9 +76,9 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 repair_design
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 80
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 
 # Hold repair on global routes legalizes the whole level after each buffer,
 # which at the top took 20 minutes for its first ten buffers of 271 misses.
@@ -85,13 +86,15 @@ detailed_placement -max_displacement $max_displacement
 # placement estimates, inside the incremental global route.
 if {[info exists hold_repair_estimate] && $hold_repair_estimate eq "placement"} {
   global_route -start_incremental
-  estimate_parasitics -placement
+  estimate_placement_parasitics
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
+  run_level_hook finish_level_hold_repair
 } else {
   repair_timing -hold -hold_margin $hold_margin -max_utilization 80 -max_buffer_percent 40
+  run_level_hook finish_level_hold_repair
   global_route -start_incremental
 }
-detailed_placement -max_displacement $max_displacement
+legalize_placement -max_displacement $max_displacement
 check_placement -verbose
 tee -variable incremental_messages [list global_route -end_incremental -verbose \
   -congestion_report_file $reports/6_route_congestion_repair.rpt]

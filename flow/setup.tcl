@@ -75,6 +75,31 @@ proc read_constraints {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+
+  run_level_hook read_level_constraints
+}
+
+# LEVEL HOOKS
+# A stage calls a hook procedure only where the level's script defines it.
+proc run_level_hook {name args} {
+  if {[llength [info procs $name]]} {
+    $name {*}$args
+  }
+}
+
+# Placement parasitics, from the level's own estimate where it has one.
+proc estimate_placement_parasitics {} {
+  if {[llength [info procs estimate_level_parasitics]]} {
+    estimate_level_parasitics
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Legalization, after the level has moved its new cells.
+proc legalize_placement {args} {
+  run_level_hook prepare_level_legalization
+  detailed_placement {*}$args
 }
 
 # PORTS

@@ -29,7 +29,7 @@ close $target
 set ::env(SDC_FILE) $view_sdc
 read_constraints
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-estimate_parasitics -placement
+estimate_placement_parasitics
 
 # TIMING VIEW
 write_timing_model -library_name ${level}_$::env(VIEW_CORNER) -cell_name $level \
