@@ -330,6 +330,63 @@ the longest chain takes 1,071 shift cycles. ``scan_chains.tsv`` gives each
 chain's ports, clock and length, and ``scan_order.tsv`` every flop's position,
 position 1 being the flop that ``scan_in`` feeds.
 
+Spare cells
+-----------
+
+Every level carries spare cells for a later change in metal and vias only.
+They stand in groups, fixed in the rows where the level's logic lies, and no
+stage after placement moves, resizes or buffers them. Each group has one
+tie-low cell, and every input of the group's cells, a spare flop's ``CLK``,
+``D``, ``SE`` and ``SI`` included, is on that cell's net. The outputs are
+open. The flops are therefore off the clock tree and off the scan chains, and
+timing sees them as constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Cells a group
+     - Spare cells
+     - Whole group within
+   * - ``dir_bank`` (each of four)
+     - 7
+     - 22
+     - 154
+     - 30 um of every logic cell
+   * - ``inv_engine``
+     - 10
+     - 40
+     - 400
+     - 30 um
+   * - ``banting_dir``
+     - 12
+     - 11
+     - 132
+     - 50 um
+
+Instance names are ``spare_NN_CELL_K``: the group number, the master without
+its Vt suffix and the cell's index in its group (``spare_04_NAND2x1_0``). The
+group's tie cell is ``spare_NN_TIELOx1_0`` and its net ``spare_NN_tie``, and
+every spare is in LVT. The places of the groups are in each level's
+``reports/spare_cells.txt`` from the placement stage, and the mix is given in
+the design plan (Spare cells).
+
+A change that uses a spare:
+
+- takes each input that it needs off the tie net and onto its new net, and
+  leaves the unused inputs tied;
+- for a spare flop, moves ``CLK`` to the nearest leaf net of the clock tree
+  that clocks the registers the flop works with, and ``SE`` to the nearest
+  ``scan_enable`` leaf net; the flop is brought into a chain by cutting the
+  chain between the two flops nearest to it and routing ``SI`` from the first
+  and ``QN`` on to the second, which changes that chain's length and, since
+  every flop inverts its scan data, its output polarity; ``scan_order.tsv``
+  and ``scan_chains.tsv`` are then written again;
+- is signed off with the level's limits and a ``[frozen]`` table that keeps
+  ``base_layers`` against the released database, with the used spares
+  named in ``except`` and the reason.
+
 Hand-off views
 --------------
 

@@ -359,6 +359,120 @@ The top's own power and its split, the cells by purpose and the clock
 arrivals come from ``scripts/top_figures``, which reads the sign-off run's
 power table and activity.
 
+Release 1.2 targets
+-------------------
+
+Release 1.2 adds the spare cells at every level and mends two workarounds of
+release 1.1 at their causes, with the same RTL, outlines, pins, floorplan,
+bump plan and testbench. Its targets are its own, not locked limits, and are
+compared with release 1.1's run C2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.1 (C2)
+   * - Sign-off
+     - SIGNOFF PASS at every level with ``--release``, every own check
+       passing, in one clean release build
+     - pass, built in steps
+   * - Spare cells
+     - about 2% of logic cells at every level, a whole group within 30 um
+       of every logic cell in a partition and 50 um at the top
+     - none
+   * - Clock routing rule
+     - every clock net that the tree builder gave it keeps it; the closing
+       stage finds no router marker; the ECO round's access-point guard does
+       not fire
+     - 199 nets with markers, the rule taken off their clock nets; the guard
+       fired once
+   * - Top setup at SS, hold at FF
+     - at least +30 ps and +9.9 ps in ``func``, met in ``shift``
+     - +64.1 / +13.6 ps
+   * - Bank and engine setup, hold
+     - met, and no more than 3 ps below C2
+     - bank +18.3 / +11.2 ps, engine +10.5 / +13.4 ps
+   * - Skew across partition edges at SS (``scripts/clock_skew``)
+     - at most 30 ps; FF stated
+     - 22.1 ps (FF 32.4 ps)
+   * - Top cells after routing, taps and end caps left out
+     - at most 10,000 plus the top's spare cells
+     - 9,880
+   * - Whole slice at TT
+     - at most 110.6 mW plus the spare cells' leakage, stated
+     - 110.6 mW
+   * - Flat timing, both modes
+     - met, no worse than C2 by more than 3 ps
+     - ``func`` +12.5 / +11.2 ps
+   * - Top flow scripts
+     - no file over 700 lines
+     - 1,652 lines
+
+Spare cells
+-----------
+
+Each level carries spare cells, about 2% of its logic cells, so that a fault
+found late can be mended in metal and vias only. Logic cells here are the
+cells that synthesis made, without taps, end caps, fill, tie cells and the
+buffers that placement, repair, hold repair, the port plan and the clock
+tree add. The placement stage puts the groups after repair and before
+detailed placement, fixed and do-not-touch, so the logic is legalized round
+them and no later stage moves, resizes or buffers them.
+
+A group's cells stand in adjacent rows, at most 5 um a row, with one tie-low
+cell whose net takes every input of the group. The groups stand on a grid
+over each of the level's logic areas, with the fewest points that bring
+every point of an area within the grid radius of a group's centre. The
+distance bars are 30 um at a partition and 50 um at the top, from any logic
+cell to the farthest corner of a whole group. A group reaches about 3 um
+from its centre, and a cell at an area's edge may stand a few um beyond the
+grid's corner, so the radius is 20 um at the partitions and 45 um at the
+top. The logic areas are the core west of the macro column at the
+partitions, and at the top the west and east regions, the north strip and
+the channel from the engine's halo to the bank row's, with the fill
+stations' rows kept free.
+
+The mix follows the functions that each level's netlist uses most, scan
+flops first, and always holds two-input NAND and NOR, an inverter, an
+AND-OR-invert, XOR, a buffer and the level's scan flop (``SDFHx1``, whose
+synchronous reset is logic on ``D``, as in every register of the design).
+The library has no mux cell, and synthesis builds a two-input mux from AO22
+with an inverter on the select, so AO22 stands in for it. A spare inverter,
+whose input is tied low, gives a logic 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Logic cells (C2)
+     - Groups
+     - A group
+     - Spares
+   * - ``dir_bank``
+     - 7,563 placed
+     - 7
+     - SDFHx1 3, INVx2 3, AO21x1 2, AND2x2 2, AO22x1 2, XNOR2x1, XOR2x1,
+       AO221x1, OAI22x1, NAND2x1, NOR2x1, AOI21x1, OR4x1, BUFx2, TIELOx1
+     - 154 (2.0%)
+   * - ``inv_engine``
+     - 19,747 routed
+     - 10
+     - SDFHx1 6, INVx2 5, AND2x2 5, OA21x2 3, XNOR2x1 3, AND3x1 2, AO21x1 2,
+       MAJx2 2, NOR2x1 2, XOR2x1 2, AO22x1 2, NAND2x1 2, OAI21x1, AOI21x1,
+       BUFx2, TIELOx1
+     - 400 (2.0%)
+   * - ``banting_dir``
+     - 5,804 routed
+     - 12
+     - SDFHx1 2, INVx2, AO21x1, NAND2x1, NOR2x1, AOI21x1, XOR2x1, AO22x1,
+       BUFx2, TIELOx1
+     - 132 (2.3%)
+
+``scripts/check_spares`` measures each level's count, mix, form and the
+farthest logic cell from a whole group, in ``make signoff`` on the final
+databases and in CI on the placed bank.
+
 Budgets
 -------
 
