@@ -327,11 +327,8 @@ set setup_pins [lsort -unique $setup_pins]
 puts "closing: pass $pass, [llength $setup_pins] drivers of long wires on paths under $setup_target ps"
 
 # ROUTER MARKERS
-# The clock tree's nets carry the builder's double spacing. Beside the ECO
-# round's hold buffers the router could not keep it from the rails on M1
-# and M2, and it left 474 markers on 199 nets, most of them the roots of
-# gated branches. So in the first pass every net that the ECO round's
-# report names loses its wires, and a clock net its double spacing.
+# Any net that the ECO round's router report names loses its wires in the
+# first pass and is routed again, with its routing rule as it is.
 set marked_nets {}
 if {$pass == 1 && [file exists $reports/6_eco_drc.rpt]} {
   foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $reports/6_eco_drc.rpt]] {
@@ -354,9 +351,6 @@ if {$slow_pins eq {} && $setup_pins eq {} && $marked_nets eq {}} {
 
 set touched {}
 dict for {name net} $marked_nets {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
   dict set touched $name $net
 }
 set before {}
@@ -578,6 +572,13 @@ if {[file exists $reports/6_closing_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [exec cat $reports/6_closing_drc.rpt]]
 }
 puts "closing: detailed_route markers $markers"
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+puts "closing: $ruled clock nets carry the builder's rule"
 write_db $level_dir/6_closing.odb
 read_extracted_parasitics $level_dir/6_closing.spef
 

@@ -45,6 +45,34 @@ if {[llength [info procs build_level_clock_tree]]} {
   {*}$command
 }
 
+# CLOCK ROUTING RULE
+# The builder's rule doubles width and spacing on every layer. The tree's
+# wires run on M4 and above, and below that a clock net only drops to its
+# pins, between the M1 and M2 rails. There the double spacing could not be
+# kept beside the ECO round's new cells (C2 left 408 markers on clock nets on
+# M1 and M2), so the rule takes the layers' own width and spacing below the
+# clock's bottom layer.
+set clock_bottom [[[[ord::get_db] getTech] findLayer M4] getRoutingLevel]
+foreach rule [$block getNonDefaultRules] {
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] >= $clock_bottom} {
+      continue
+    }
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule ne "NULL"} {
+      $layer_rule setWidth [$layer getWidth]
+      $layer_rule setSpacing [$layer getSpacing]
+    }
+  }
+}
+set ruled 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    incr ruled
+  }
+}
+puts "cts: $ruled clock nets carry the builder's rule, [llength [$block getNonDefaultRules]] rules kept to M4 and above"
+
 # A level with hardened blocks clocks their pins from a tree of its own,
 # which place_level_block_clocks in the level's script builds.
 if {[llength [info procs place_level_block_clocks]]} {
