@@ -54,15 +54,19 @@ Fill bus
 --------
 
 The neighbouring L2 data slice's 272-bit fill bus enters on the south edge and
-leaves on the north edge, in its bit order, two ``clk`` cycles later. The two
+leaves on the north edge two ``clk`` cycles later. The two
 stations that carry it have no reset and no ready, so the bus passes during
 either reset.
 
 Both pin rows are on M7, bit 0 at the west. ``fill_in`` runs from
 x = 36.368 um (bit 0) to 240.400 um (bit 271) and ``fill_out`` from 37.712 um
 to 242.320 um. The pins and both stations' flops sit on M7 tracks that are
-clear of the slice's M7 supply straps and of the gaps between the banks, in
-bit order, so the pitch varies, and a ``fill_out`` bit stands between
+clear of the slice's M7 supply straps and of the gaps between the banks, so
+the pitch varies. Each pin takes the track of its station flop's pin, and the
+flops step off the straps, so the rows are not strictly in bit order: 22
+adjacent ``fill_in`` pairs and 48 ``fill_out`` pairs stand reversed, every
+bit within three places of its rank. The pin file gives each bit's place.
+This is open in ``signoff/pending``. A ``fill_out`` bit stands between
 0.704 um and 3.136 um east of its ``fill_in`` bit (1.920 um for 145 of the
 272 bits). A block abutted on either edge therefore meets the bus only
 where its own pins follow the pin file, and otherwise the chip joins each bit

@@ -1,10 +1,12 @@
 #!/bin/bash
 set -uo pipefail
 cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 jobs=${JOBS:-8}
 levels="dir_bank inv_engine banting_dir"
 failed=()
+open=()
 summary=()
 
 # BUILD
@@ -58,12 +60,17 @@ verdict banting_dir
 # four-state reset simulation, utilization and SLVT share, spare cells, flat
 # timing, and clock skew across the partitions' edges with each level's
 # insertion delay.
+# A failing check with a row of its own in signoff/pending stays open and
+# is reported as such, as the command does with its own pending rows.
 own() {
   local name=$1
   shift
   local log=build/signoff/own_$name.log
   if "$@" > "$log" 2>&1; then
     summary+=("$name: pass")
+  elif grep -q "^$name " signoff/pending; then
+    summary+=("$name: FAIL, open in signoff/pending, see $log")
+    open+=("$name")
   else
     summary+=("$name: FAIL, see $log")
     failed+=("$name")
@@ -71,6 +78,7 @@ own() {
 }
 for level in $levels; do
   own "scan_shift_$level" scripts/scan_shift "$level"
+  own "floorplan_$level" scripts/check_floorplan "$level" "build/$level/4_place.odb"
   own "cells_floorplan_$level" scripts/check_cells "$level" "build/$level/2_floorplan.odb"
   own "cells_final_$level" scripts/check_cells "$level" "build/$level/6_final.odb"
   own "spares_$level" scripts/check_spares "$level" "build/$level/6_final.odb"
@@ -81,7 +89,11 @@ own clock_skew scripts/clock_skew
 
 printf 'signoff: %s\n' "${summary[@]}"
 if [ ${#failed[@]} -gt 0 ]; then
-  printf 'signoff: open: %s\n' "${failed[@]}"
+  printf 'signoff: failed: %s\n' "${failed[@]}"
+  exit 1
+fi
+if [ ${#open[@]} -gt 0 ]; then
+  printf 'signoff: open in signoff/pending: %s\n' "${open[@]}"
   exit 1
 fi
 echo "signoff: every level signed off and every own check passed"
