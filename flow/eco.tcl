@@ -51,9 +51,16 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
 }
 puts "eco: [llength $slow_data_pins] pins over their slew limit, [llength $slow_clock_pins] register clock pins over $clock_slew_limit ps"
 
+# SETUP TARGET
+# The round aims at 20 ps of setup, twice the earlier stages' margin. Repair
+# at global routing leaves the bank's lookup path anywhere from +19 to -54 ps
+# after routing, in runs that differ only in a few cells' places, and a round
+# aimed at 10 ps then stopped at +9.8 ps.
+set eco_setup_margin 20
+
 # Nothing to mend: the routed database goes on as it is.
-if {$setup >= 0 && $hold >= 0 && $slow_data_pins eq {} && $slow_clock_pins eq {}} {
-  puts "eco: setup, hold and slew met after routing, nothing changed"
+if {$setup * 1e12 >= $eco_setup_margin && $hold >= 0 && $slow_data_pins eq {} && $slow_clock_pins eq {}} {
+  puts "eco: setup above $eco_setup_margin ps, hold and slew met after routing, nothing changed"
   write_db $level_dir/6_eco.odb
   exit
 }
@@ -218,7 +225,7 @@ if {$rewired ne {}} {
 # each net's global route, and stopped repair on a net that the congested
 # route had left partly open (RSZ-0074).
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal \
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -max_utilization 85 -skip_buffer_removal \
   -skip_buffering -skip_gate_cloning
 
 # The engine's lane inputs carry 700 ps of input delay and take their hold
@@ -240,6 +247,15 @@ foreach inst [$block getInsts] {
   } elseif {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     $inst setPlacementStatus LOCKED
   }
+}
+
+# A new or resized cell keeps one free site on either side. Abutted to the
+# routed cells round it, the top's hold buffers beside fill station 1 left a
+# station flop's D pin without an access point (DRT-1231) and about 60 short
+# circuits on M2 that the router never resolved, in every run of the round on
+# release 1.1's database. Padded, the round routed clean at its third pass.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
 }
 legalize_placement -max_displacement $max_displacement
 foreach inst [$block getInsts] {
@@ -312,11 +328,44 @@ for {set attempt 0} {1} {incr attempt} {
     puts "eco: $name had no access point, the nets of [$inst getName] routed again"
   }
 }
+
+# ROUTER MARKERS
+# Should markers remain, every net that one names loses its wires and is
+# routed again, once, so that the round hands on a clean database.
+proc marked_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $report]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: $name from the router's report is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return $nets
+}
+set marked [marked_nets $reports/6_eco_drc.rpt]
+if {[dict size $marked]} {
+  dict for {name net} $marked {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $marked] nets with router markers routed again"
+  global_routing_layers
+  run_level_hook prepare_level_global_route
+  global_route -allow_congestion
+  level_routing_layers
+  detailed_route -output_drc $reports/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 set markers 0
 if {[file exists $reports/6_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type} [exec cat $reports/6_eco_drc.rpt]]
 }
-puts "eco: detailed_route markers $markers"
+puts "eco: detailed_route markers $markers, [expr {$attempt ? "routed again $attempt times after a pin without access point" : "no pin without access point"}]"
 
 # The marks go before the database is written, because global_connect skips
 # do-not-touch cells (ODB-0383), which left 364 engine cells off the
