@@ -451,3 +451,47 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - DRC and LVS pass at every level
      - 1,592.2 std (top) (sign-off)
      - `clock tree <clock_tree.rst>`_, `release <release.rst>`_
+   * - T17
+     - 9c152eb (bank flow)
+     - ``dir_bank``
+     - routed views and sign-off with 154 spare cells in 7 groups; every check passed but the hand-off tables' comparison (none written in the scratch folder)
+     - +9.8 (sign-off)
+     - 0
+     - +14.3 ps at FF (sign-off)
+     - 0
+     - DRC and LVS pass
+     - --
+     - `spare cells <spare_cells.rst>`_
+   * - T18
+     - 9ff5579
+     - ``banting_dir``
+     - split flow and level hooks: floorplan to clock tree, route and closing rebuilt from C2's inputs, databases byte for byte equal to C2's
+     - as C2
+     - 0
+     - as C2
+     - 0
+     - as C2
+     - as C2
+     - `flow split <flow_split.rst>`_
+   * - K1
+     - 5bbe76f and the clock rule below M4 at the layers' own
+     - ``banting_dir``
+     - ECO round on C2's routed database: access-point guard fired, 61 markers after 64 passes (C2: 474)
+     - --
+     - --
+     - --
+     - --
+     - 61 router markers
+     - --
+     - `ECO routing <eco_routing.rst>`_
+   * - K2
+     - as K1, and new cells padded by a site
+     - ``banting_dir``
+     - ECO round on C2's routed database: no pin without access point, 0 markers at the third pass
+     - --
+     - --
+     - --
+     - --
+     - 0 router markers
+     - --
+     - `ECO routing <eco_routing.rst>`_
