@@ -50,6 +50,12 @@ their reasons:
   gives the estimate of the layer that carries most of it (19 ohm/um).
 - The tree uses BUFx4, BUFx8 and BUFx12 of the first Vt of the list (LVT),
   with a BUFx12 at the root and sink clustering.
+- The builder gives its root nets a rule of double width and spacing. The
+  rule keeps it on M4 and above, where the tree runs, and takes each layer's
+  own width and spacing on M1 to M3, where a clock net only drops to its
+  pins between the rails. With the rule on every layer, the top's ECO round
+  of release 1.1 left 408 spacing markers on clock nets on M1 and M2
+  (runs/eco_routing.rst).
 - The tree builder gives macros a tree of their own, balanced apart from the
   registers. The macro clock pins are therefore taken off the clock net before
   the build. Afterwards each gets a BUFx4 of its own beside it, fed from the
@@ -244,11 +250,18 @@ ECO
   tracks that the route stage moves onto the macro pins (``DRT-0206``). The
   do-not-touch marks are cleared before fill, since ``global_connect`` skips
   such cells.
-- The detailed router can stop on a pin that it finds no access point for
-  (``DRT-1231``), on a net that the round did not touch. The top's round
-  stopped so on a station 1 flop's D pin after its hold repair (run C2).
-  That pin's cell then loses its nets' wires and the router runs again, at
-  most twice more.
+- The round aims at 20 ps of setup, twice the earlier stages' margin,
+  because repair at global routing leaves the bank's lookup path anywhere
+  from +19 to -54 ps after routing in runs that differ only in a few cells'
+  places (runs/spare_cells.rst).
+- Each new or resized cell is legalized with one free site on either side.
+  Abutted to the routed cells round station 1, the top's hold buffers left a
+  station flop's D pin without an access point (``DRT-1231``) and about 60
+  short circuits on M2 that the router never resolved; padded, the round
+  routed clean (runs/eco_routing.rst). Should the router still stop so, the
+  pin's cell loses its nets' wires and the router runs again, at most twice
+  more, and should markers remain, the nets they name are routed again
+  once. The stage's log says whether either happened.
 - The top's closing stage, after the round, cuts nets still over their slew
   limit and resizes slow small drivers. It also gives a strong size to a
   buffer or inverter on a path under 35 ps of setup at SS that drives a
