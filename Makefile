@@ -192,13 +192,16 @@ model:
 
 # The layout pictures in doc/images are made here from the placed databases,
 # and from the routed ones where a level is routed, with the palette reduced
-# to keep them small. The routed top is drawn again without its supply mesh,
+# to keep them small. Each level is drawn once more with its spare cell
+# groups marked. The routed top is drawn again without its supply mesh,
 # with the SRAMs of its blocks outlined, and the mesh view is kept beside it.
 .PHONY: images
 images: $(LEVELS:%=place-%)
 	mkdir -p doc/images
 	for level in $(LEVELS); do \
 	  convert $(BUILD)/$$level/4_place.png -colors 64 -strip doc/images/$${level}_place.png; \
+	  $(call openroad,$$level) flow/spares_image.tcl && \
+	  cp $(BUILD)/$$level/4_place_spares.png doc/images/$${level}_spares.png; \
 	  if [ -f $(BUILD)/$$level/6_final.png ]; then \
 	    convert $(BUILD)/$$level/6_final.png -colors 64 -strip doc/images/$${level}_route.png; \
 	  fi; \
