@@ -52,11 +52,14 @@ foreach pin [get_pins -quiet [all_registers -clock_pins]] {
 puts "eco: [llength $slow_data_pins] pins over their slew limit, [llength $slow_clock_pins] register clock pins over $clock_slew_limit ps"
 
 # SETUP TARGET
-# The round aims at 20 ps of setup, twice the earlier stages' margin. Repair
-# at global routing leaves the bank's lookup path anywhere from +19 to -54 ps
-# after routing, in runs that differ only in a few cells' places, and a round
-# aimed at 10 ps then stopped at +9.8 ps.
-set eco_setup_margin 20
+# The round aims at 20 ps of setup, twice the earlier stages' margin, unless
+# the level sets eco_setup_margin. Repair at global routing leaves the bank's
+# lookup path anywhere from +19 to -54 ps after routing, in runs that differ
+# only in a few cells' places, and a round aimed at 10 ps then stopped at
+# +9.8 ps.
+if {![info exists eco_setup_margin]} {
+  set eco_setup_margin 20
+}
 
 # Nothing to mend: the routed database goes on as it is.
 if {$setup * 1e12 >= $eco_setup_margin && $hold >= 0 && $slow_data_pins eq {} && $slow_clock_pins eq {}} {

@@ -12,6 +12,11 @@ set banks 4
 # ROUTING
 set top_routing_layer M6
 set max_displacement {27 27}
+
+# The ECO round keeps the flow's 10 ps setup margin. Aimed at 20 ps, it
+# changed 104 cells against 61, left 83 router markers and a pin without
+# access point, and its worst path ended no better (+2.0 against +1.6 ps).
+set eco_setup_margin 10
 set placement_density 0.64
 
 # SCAN
