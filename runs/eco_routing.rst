@@ -88,3 +88,54 @@ Fix
   off. It prints how many nets carry the rule.
 
 The release build's figures for both are in the release record.
+
+In the release candidate build
+------------------------------
+
+In run C3 (commit 2e8bf85) the top's round changed 519 cells, routed 1,031
+nets again and ended clean at its third pass, with no pin without access
+point, in 21 minutes (C2's round took 64). The bank's round ended clean too.
+The engine's did not: aimed at the round's new 20 ps of setup, it changed
+104 cells (C2: 43), its router stopped on a flop's scan enable pin::
+
+    [ERROR DRT-1231] Pin g_queue\[1\].u_queue/g_entry\[0\].stored\[23\]$_DFF_P_/SE does not have access point
+
+and after the guard's second route and the marker guard's reroute of 63 nets
+it handed on 83 markers (end-of-line and cut spacing on M2 to M5). Sign-off's
+routing and DRC checks passed that engine all the same. No cell within
+1.5 um of that flop had moved or changed, so the pin's loss is the router's,
+on wires that the round did not touch, as it was at the top in C2.
+
+The engine's round was run again from C3's routed engine, at four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Cells changed
+     - DRT-1231
+     - Markers at the end
+   * - C3
+     - as built (20 ps aim, new and resized cells padded)
+     - 104
+     - yes
+     - 83
+   * - K3
+     - as C3, and every signal net's wires taken off before the route
+     - 104
+     - no
+     - 0, but the counter loop at -39.0 ps
+   * - K4
+     - aimed at 10 ps, as in C2
+     - 61
+     - no
+     - 0 at the third pass
+
+Two more trials, with only the new cells padded and with no padding, both
+stopped on the same pin, and were ended there. Routing every net again (K3)
+cures the pin but costs the counter loop 41 ps, since the router then takes
+new paths for the loop's wires. So the engine's round keeps
+the flow's 10 ps (``flow/inv_engine.tcl``, commit 5ac4fee). K4's worst path
+was a lane input at +1.6 ps against C3's counter loop at +2.0 ps in the
+stage's own report.

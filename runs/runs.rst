@@ -495,3 +495,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers
      - --
      - `ECO routing <eco_routing.rst>`_
+   * - K3
+     - 2e8bf85, every signal net routed again
+     - ``inv_engine``
+     - ECO round on C3's routed engine, four threads: routed clean, counter loop at -39.0 ps
+     - -39.0 (stage report)
+     - --
+     - --
+     - --
+     - 0 router markers
+     - --
+     - `ECO routing <eco_routing.rst>`_
+   * - K4
+     - 2e8bf85, ECO aimed at 10 ps
+     - ``inv_engine``
+     - ECO round on C3's routed engine, four threads: 61 cells changed, no pin without access point, routed clean
+     - +1.6 (stage report)
+     - --
+     - --
+     - --
+     - 0 router markers
+     - --
+     - `ECO routing <eco_routing.rst>`_
