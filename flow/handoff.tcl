@@ -282,10 +282,11 @@ if {$chains eq {}} {
   error "handoff: $level has no scan_in port"
 }
 
-# Every scan flop of the level must stand on one of its chains.
+# Every scan flop of the level must stand on one of its chains, but the
+# spare flops, which stay off them until a change uses one.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] ne "NULL"} {
+  if {[$inst findITerm SI] ne "NULL" && ![regexp {^spare_[0-9]+_} [$inst getName]]} {
     incr scan_flops
   }
 }
