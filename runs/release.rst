@@ -1,6 +1,105 @@
 Release builds
 ==============
 
+Candidate build C3 (release 1.2)
+--------------------------------
+
+C3 builds commit 2e8bf85 in a clean clone beside the lock folder, with an
+empty ``build/``, by ``make signoff RELEASE=1``, eight threads a level and
+the two partitions side by side. The build ran through in one go (bank 33
+minutes of stage time, engine 58, top 69; the top's ECO round took 21
+minutes against C2's 64). The hand-off then stopped::
+
+    Error: handoff.tcl, 382 handoff: 2107 of the 2128 scan flops of dir_bank stand on its chains
+
+since the spare flops stay off the chains. The same fault was in the
+floorplan check, which a CI dry run had found. Both fixes (027b849,
+658d750) were taken into the clone, and ``make signoff RELEASE=1`` ran again:
+every stage was up to date by its digests, and the hand-off and sign-off ran
+on the same build.
+
+The clock rule and the ECO rounds:
+
+.. code-block:: text
+
+   dir_bank     cts: 93 clock nets carry the builder's rule, 46 rules kept to M4 and above
+   inv_engine   cts: 63 clock nets carry the builder's rule, 31 rules kept to M4 and above
+   banting_dir  cts: 95 clock nets carry the builder's rule, 45 rules kept to M4 and above
+   dir_bank     eco: detailed_route markers 0, no pin without access point
+   inv_engine   eco: detailed_route markers 83, routed again 1 times after a pin without access point
+   banting_dir  eco: detailed_route markers 0, no pin without access point
+   banting_dir  closing: pass 1, 0 nets with router markers
+   banting_dir  closing: 95 clock nets carry the builder's rule
+
+Spare cells on the final databases (``scripts/check_spares``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Spares
+     - Share of logic cells
+     - Farthest logic cell from a whole group
+   * - ``dir_bank``
+     - 154 in 7 groups, 21.2 um2
+     - 2.04% of 7,566
+     - 20.8 um (bar 30)
+   * - ``inv_engine``
+     - 400 in 10 groups, 56.7 um2
+     - 2.02% of 19,754
+     - 26.8 um (bar 30)
+   * - ``banting_dir``
+     - 132 in 12 groups, 19.1 um2
+     - 2.27% of 5,803
+     - 42.6 um (bar 50)
+
+Sign-off, partitions:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dir_bank (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL inv_engine (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+
+``rebuilt`` fails on ``clocks.tsv`` alone at both: the committed tables are
+C2's, and the clock arrivals moved. Pins, budgets, chains and scan order are
+unchanged. Every other check passed, with the lock check applied.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - C2
+     - C3
+   * - Bank setup at SS, hold at FF
+     - +18.3 / +11.2 ps
+     - +13.8 / +14.7 ps
+   * - Engine setup at SS, hold at FF
+     - +10.5 / +13.4 ps
+     - +2.0 / +11.4 ps
+   * - Bank, engine power at TT
+     - 22.64, 13.22 mW
+     - 22.64, 13.25 mW
+   * - Bank, engine leakage
+     - 0.529, 0.163 mW
+     - 0.529, 0.167 mW
+   * - Bank, engine cells placed
+     - 11,119, 25,687
+     - 11,266, 26,177
+   * - Mutants, engine
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+The engine's worst path in C3 is the counter loop
+(``g_bank[0].g_id[1].u_counter/ready`` to ``g_bank[1].g_id[3]...active``).
+Its ECO round, aimed at 20 ps, changed 104 cells and left the loop at
++2.0 ps. Run again from C3's routed engine with the 10 ps aim of C2 (run
+K5: 5ac4fee's ECO round, final stage, views and sign-off in a scratch
+folder, eight threads), it changed 61 cells, routed clean with no pin
+without access point, and signed off at +7.2 ps setup and +11.7 ps hold;
+every check passed but ``rebuilt``, which had no tables there.
+
+TOP_SECTION
+
 Release build C2 (release 1.1)
 ------------------------------
 
