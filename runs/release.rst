@@ -98,7 +98,73 @@ folder, eight threads), it changed 61 cells, routed clean with no pin
 without access point, and signed off at +7.2 ps setup and +11.7 ps hold;
 every check passed but ``rebuilt``, which had no tables there.
 
-TOP_SECTION
+Sign-off, top:
+
+.. code-block:: text
+
+   SIGNOFF FAIL banting_dir (not signed off): 29 passed; failed: rebuilt, levels; not applicable: frozen, antenna, faults
+
+``rebuilt`` fails on ``clocks.tsv`` and ``scan_order.tsv`` (the top's chain
+order follows the clock arrivals, which moved), and ``levels`` because the
+partitions' runs failed. Every other check passed, DRC and LVS among them,
+and the record check too (every recorded figure within its tolerance of C2's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2
+     - C3
+   * - Top setup at SS, ``func``
+     - +64.1 ps
+     - +72.7 ps
+   * - Top hold at FF, both modes
+     - +13.6 ps
+     - +4.2 ps
+   * - Cells placed (sign-off)
+     - 9,880
+     - 9,692, the 132 spares among them
+   * - Slice power at TT; the top's leakage
+     - 110.6 mW; 0.0142 mW
+     - 110.5 mW; 0.0142 mW
+   * - IR drop
+     - 1.33%
+     - 1.33%
+   * - Port skew at SS, register clock slew at TT
+     - 25.4 ps, 33.6 ps
+     - 30.8 ps, 32.7 ps
+   * - Partition-edge skew, SS and FF (``scripts/clock_skew``)
+     - 22.1 and 32.4 ps
+     - 26.0 and 26.8 ps
+   * - Flat timing, ``func`` setup and hold
+     - +12.5 / +11.2 ps
+     - +2.0 / +4.2 ps
+
+The hold path is the fill bus hop from station 1 to station 2:
+
+.. code-block:: text
+
+   Startpoint: u_fill_s1/data_out[150]$_DFF_P_
+   Endpoint: u_fill_s2/data_out[150]$_DFF_P_
+     0.1928 ^ u_fill_s1/data_out[150]$_DFF_P_/CLK
+     0.2271 ^ u_fill_s1/data_out[150]$_DFF_P_/QN
+     0.2571 v crossing_150/Y (BUFx16f_ASAP7_75t_L)
+     0.2728 v u_fill_s2/data_out[150]$_DFF_P_/D
+     0.2255 ^ clkbuf_leaf_delay_13/Y (BUFx4_ASAP7_75t_L)
+     0.2408 ^ clkbuf_leaf_delay_14/Y (BUFx4_ASAP7_75t_L)
+     0.2621 ^ u_fill_s2/data_out[150]$_DFF_P_/CLK
+     0.0042   slack (MET)
+
+Station 1 leads the registers' mean by design, and one of station 2's leaves
+carries two of the balance's delay buffers, so station 2 is clocked 69 ps
+after station 1 at FF. The flow's hold repair did not buffer the hop. Not
+yet traced: why the balance delayed that leaf in C3 and not in C2, and how
+far the flow's estimate of the M7 wire lies from its extraction.
+
+The own checks on the same build all passed (scan shift, cells, spares and
+floorplan at every level, four-state reset, flat timing, clock skew), but
+the top's floorplan check, which fails on the fill bus order and stands in
+``signoff/pending``.
 
 Release build C2 (release 1.1)
 ------------------------------

@@ -517,3 +517,25 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers
      - --
      - `ECO routing <eco_routing.rst>`_
+   * - C3
+     - 2e8bf85, with 027b849 and 658d750 for the hand-off and own checks
+     - all three levels
+     - release 1.2 candidate: clean clone, ``make signoff RELEASE=1``; the hand-off stopped on the spare flops and ran again after the fix on the same build; every sign-off check passed but ``rebuilt`` (C2's tables) and the top's ``levels``; top hold +4.2 ps
+     - +72.7 (top), +13.8 (bank), +2.0 (engine) (sign-off)
+     - 0
+     - +4.2 ps at FF (top, sign-off)
+     - 0
+     - DRC and LVS pass at every level; engine ECO left 83 router markers
+     - 1,583.3 std (top) (sign-off)
+     - `release <release.rst>`_, `ECO routing <eco_routing.rst>`_
+   * - K5
+     - 5ac4fee
+     - ``inv_engine``
+     - C3's routed engine through its ECO round (10 ps aim), final stage, views and sign-off in a scratch folder: routed clean, no pin without access point, every check but ``rebuilt`` (no tables there) passed
+     - +7.2 (sign-off)
+     - 0
+     - +11.7 ps at FF (sign-off)
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - --
+     - `ECO routing <eco_routing.rst>`_

@@ -48,17 +48,41 @@ Its candidate build C3 (commit 2e8bf85, built from a clean clone with an
 empty `build/`; the hand-off stopped on the spare flops, and the fixes
 027b849 and 658d750 were taken in before the hand-off and sign-off ran on
 the same build) is recorded in [runs/release.rst](runs/release.rst). It is
-not the release: the engine's ECO round left router markers there, and
-the round's setup aim for the engine was changed after it (5ac4fee, run K5).
+not the release: the engine's ECO round stopped once on a pin without an
+access point and left 83 router markers there (sign-off's routing and DRC
+checks passed it), and the round's setup aim for the engine was changed
+after it (5ac4fee, run K5).
 Figures against release 1.1's run C2 and release 1.2's targets
 (doc/plan.rst, Release 1.2 targets):
 
-RELEASE12_TABLE
+| Target of release 1.2 | Target | C2 (release 1.1) | C3 (candidate) |
+|---|---|---|---|
+| Sign-off, one clean release build | SIGNOFF PASS at every level, every own check passing | PASS, built in steps | **not met**: every check passes at every level but `rebuilt` (the committed `clocks.tsv`, and the top's `scan_order.tsv`, are C2's) and the top's `levels`, which follows; the top's floorplan check fails on the fill bus order |
+| Spare cells | about 2%, a whole group within 30 um (partitions) and 50 um (top) | none | **met**: bank 154 (2.04%, 20.8 um), engine 400 (2.02%, 26.8 um), top 132 (2.27%, 42.6 um) |
+| Clock routing rule | kept on every clock net; closing finds no marker; guard does not fire | rule taken off 199 nets' clock nets, guard fired | **met at the top** (95 nets carry it after the tree and after closing; 0 markers; no guard); the engine's round fired the guard and left 83 markers, clean in K5 |
+| Top setup at SS / hold at FF | at least +30 / +9.9 ps | +64.1 / +13.6 ps | +72.7 / **+4.2 ps, missed** (station 1 to station 2, below) |
+| Bank setup / hold | met, within 3 ps of C2 | +18.3 / +11.2 ps | **+13.8**, missed by 1.5 ps / +14.7 ps |
+| Engine setup / hold | met, within 3 ps of C2 | +10.5 / +13.4 ps | **+2.0**, missed / +11.4 ps; K5: +7.2 / +11.7 ps |
+| Partition-edge skew at SS | at most 30 ps; FF stated | 22.1 ps (FF 32.4) | 26.0 ps (FF 26.8), 748 pairs |
+| Top cells after routing, taps and end caps out | at most 10,000 plus 132 spares | 9,880 | 9,692 with the spares |
+| Slice power at TT | at most 110.6 mW plus the spares' leakage | 110.6 mW | 110.5 mW |
+| Flat timing, both modes | met, within 3 ps of C2 | `func` +12.5 / +11.2 ps | +2.0 / +4.2 ps, **missed** (the engine's and the top's paths above) |
+| Top flow scripts | no file over 700 lines | 1,652 lines | 592 at most |
+
+C3's top hold miss is the fill bus hop from station 1 to station 2 at FF:
+station 1's clock arrives 69 ps before station 2's, whose north strip leaf
+carries two of the balance's delay buffers, against 80 ps of data path
+(clock to QN, the row crossing's BUFx16f and 175 um of M7). Sign-off reads
++4.2 ps, and the flow's hold repair, which estimates that wire, did not
+buffer it. The engine's setup miss is its counter loop after an ECO round
+aimed at 20 ps (K5 has the round at 10 ps, now in the flow), and the bank's
+is its lookup path after repair at global routing.
 
 Open for release 1.2: one clean `make signoff RELEASE=1` at the head of
 main, with the hand-off tables and `runs/signoff.csv` renewed from it; the
-bank's and engine's setup within 3 ps of C2; the fill bus order. Release
-1.1 (below) stays the signed-off release until then.
+top's hold on the station hop; the bank's and engine's setup within 3 ps of
+C2; the fill bus order. Release 1.1 (below) stays the signed-off release
+until then.
 
 ## Release 1.1
 
