@@ -31,7 +31,8 @@ floorplan, bump plan, outline and testbench, and adds or mends:
   do-not-touch groups of gates and scan flops, inputs on a tie-low cell,
   outputs open, about 2% of each level's logic cells (doc/plan.rst, Spare
   cells; their use is in doc/integration.rst). `scripts/check_spares`
-  measures them, in CI on the placed bank and in `make signoff`.
+  measures them, in CI on the placed bank and in `make signoff`, and
+  `doc/images/LEVEL_spares.png` shows where the groups stand.
 - The clock tree's routing rule is kept to M4 and above, where the tree
   runs, and the top's ECO round pads its new cells by a site. The round
   now routes clean by itself, so the closing stage no longer takes the rule
