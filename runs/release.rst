@@ -157,9 +157,12 @@ The hold path is the fill bus hop from station 1 to station 2:
 
 Station 1 leads the registers' mean by design, and one of station 2's leaves
 carries two of the balance's delay buffers, so station 2 is clocked 69 ps
-after station 1 at FF. The flow's hold repair did not buffer the hop. Not
-yet traced: why the balance delayed that leaf in C3 and not in C2, and how
-far the flow's estimate of the M7 wire lies from its extraction.
+after station 1 at FF. C2's top carried the same 36 delay buffers in the
+north strip, and its worst hold was +13.6 ps elsewhere, so the hop moved by
+more than 9 ps between the builds. The ECO round's own report did not list
+the hop among its worst hold paths, while the closing stage's and the final
+stage's read +4.2 ps, so hold repair did not buffer it. Neither difference
+is traced yet.
 
 The own checks on the same build all passed (scan shift, cells, spares and
 floorplan at every level, four-state reset, flat timing, clock skew), but

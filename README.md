@@ -74,8 +74,9 @@ C3's top hold miss is the fill bus hop from station 1 to station 2 at FF:
 station 1's clock arrives 69 ps before station 2's, whose north strip leaf
 carries two of the balance's delay buffers, against 80 ps of data path
 (clock to QN, the row crossing's BUFx16f and 175 um of M7). Sign-off reads
-+4.2 ps, and the flow's hold repair, which estimates that wire, did not
-buffer it. The engine's setup miss is its counter loop after an ECO round
++4.2 ps against C2's worst hold of +13.6 ps elsewhere, with the same delay
+buffers in both builds; the ECO round's own hold report did not list the hop,
+so its repair did not buffer it. The engine's setup miss is its counter loop after an ECO round
 aimed at 20 ps (K5 has the round at 10 ps, now in the flow), and the bank's
 is its lookup path after repair at global routing.
 
