@@ -13,8 +13,8 @@ minutes against C2's 64). The hand-off then stopped::
     Error: handoff.tcl, 382 handoff: 2107 of the 2128 scan flops of dir_bank stand on its chains
 
 since the spare flops stay off the chains. The same fault was in the
-floorplan check, which a CI dry run had found. Both fixes (027b849,
-658d750) were taken into the clone, and ``make signoff RELEASE=1`` ran again:
+floorplan check, which a CI dry run had found. Both fixes (cebdfa3,
+2886489) were taken into the clone, and ``make signoff RELEASE=1`` ran again:
 every stage was up to date by its digests, and the hand-off and sign-off ran
 on the same build.
 

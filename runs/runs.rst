@@ -518,7 +518,7 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - --
      - `ECO routing <eco_routing.rst>`_
    * - C3
-     - 2e8bf85, with 027b849 and 658d750 for the hand-off and own checks
+     - 2e8bf85, with cebdfa3 and 2886489 for the hand-off and own checks
      - all three levels
      - release 1.2 candidate: clean clone, ``make signoff RELEASE=1``; the hand-off stopped on the spare flops and ran again after the fix on the same build; every sign-off check passed but ``rebuilt`` (C2's tables) and the top's ``levels``; top hold +4.2 ps
      - +72.7 (top), +13.8 (bank), +2.0 (engine) (sign-off)

@@ -47,7 +47,7 @@ floorplan, bump plan, outline and testbench, and adds or mends:
 
 Its candidate build C3 (commit 2e8bf85, built from a clean clone with an
 empty `build/`; the hand-off stopped on the spare flops, and the fixes
-027b849 and 658d750 were taken in before the hand-off and sign-off ran on
+cebdfa3 and 2886489 were taken in before the hand-off and sign-off ran on
 the same build) is recorded in [runs/release.rst](runs/release.rst). It is
 not the release: the engine's ECO round stopped once on a pin without an
 access point and left 83 router markers there (sign-off's routing and DRC
