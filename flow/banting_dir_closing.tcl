@@ -330,16 +330,8 @@ puts "closing: pass $pass, [llength $setup_pins] drivers of long wires on paths 
 # Any net that the ECO round's router report names loses its wires in the
 # first pass and is routed again, with its routing rule as it is.
 set marked_nets {}
-if {$pass == 1 && [file exists $reports/6_eco_drc.rpt]} {
-  foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $reports/6_eco_drc.rpt]] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "closing: $name from the ECO round's router report is not in the database"
-    }
-    if {[$net getSigType] ni {POWER GROUND}} {
-      dict set marked_nets $name $net
-    }
-  }
+if {$pass == 1} {
+  set marked_nets [marked_nets $reports/6_eco_drc.rpt]
 }
 puts "closing: pass $pass, [dict size $marked_nets] nets with router markers"
 report_crossings $reports/6_closing_${pass}_crossings_before.txt

@@ -335,21 +335,6 @@ for {set attempt 0} {1} {incr attempt} {
 # ROUTER MARKERS
 # Should markers remain, every net that one names loses its wires and is
 # routed again, once, so that the round hands on a clean database.
-proc marked_nets {report} {
-  set nets {}
-  if {[file exists $report]} {
-    foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $report]] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        error "eco: $name from the router's report is not in the database"
-      }
-      if {[$net getSigType] ni {POWER GROUND}} {
-        dict set nets $name $net
-      }
-    }
-  }
-  return $nets
-}
 set marked [marked_nets $reports/6_eco_drc.rpt]
 if {[dict size $marked]} {
   dict for {name net} $marked {

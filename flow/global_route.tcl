@@ -45,3 +45,20 @@ proc level_routing_layers {} {
   global top_routing_layer
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 }
+
+# Signal nets that a detailed router's report names, by name.
+proc marked_nets {report} {
+  set nets {}
+  if {[file exists $report]} {
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} [exec cat $report]] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        error "route: $name from $report is not in the database"
+      }
+      if {[$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  return $nets
+}

@@ -1,3 +1,4 @@
+# Hand-written bad input: three of five standard cells in SLVT, which scripts/check_cells must fail on its SLVT share.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

@@ -1,3 +1,4 @@
+# Hand-written bad input: a complete spare group at the west end and logic cells up to 62 um away, which scripts/check_spares must fail on distance.
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;

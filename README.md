@@ -217,10 +217,22 @@ the bank row and its scan order by clock arrival (runs T14 and T15); the
 top's clock tree with clock gates hung by their branch, a planned trunk and
 trees of their own for the north strip, station 1 and the east region (C2);
 the hand-off views (`make handoff`); the completion order inside a bank, stated
-in the interface notes and checked by the bench.
+in the interface notes and checked by the bench. For release 1.2 (candidate
+run C3 at 2e8bf85, and run K5 for the engine): spare cells at every level
+with their measure, the clock routing rule kept on every clock net, the
+top's ECO round routed clean without its guards, and the top's flow split
+into hooks and files of at most 592 lines.
 
 Open:
 
+- Release 1.2 has no clean release build yet. In C3 the top's hold is
+  +4.2 ps on the station 1 to station 2 hop, flat timing is +2.0 / +4.2 ps,
+  and the bank's and engine's setup (+13.8 and +2.0 ps; the engine +7.2 ps
+  in K5) miss release 1.2's targets; the hand-off tables and the record are
+  still release 1.1's (`signoff/pending`, row `release_targets`).
+- The fill bus pins are not strictly in bit order (22 `fill_in` and 48
+  `fill_out` adjacent pairs reversed, each bit within 3 places), since
+  release 1.0; the top's floorplan check fails on it (`signoff/pending`).
 - At a release, sign-off counts the main bench alone. The engine's
   sent-queue clock-gate mutant (its gate's clock pin inverted while the queue
   is idle) shows only inside the slice, so the main bench cannot see it; the
