@@ -105,10 +105,71 @@ the worst hold read +7.6 ps (from +6.3 ps), on other ``fill_in`` bits:
    eco: detailed_route markers 0, no pin without access point
    u_fill_s1/data_out[235]$_DFF_P_/D   248.0  255.6    7.6 (MET)
 
-So the top's hold on station 1's inputs is limited by where the round's
-hold buffers can stand, not by the number of passes. Repairing hold again
-after the buffers have been moved off the partitions is the next step; it
-has not been tried.
+Run T30 (``runs/release.rst``, C4) took C4's routed top through the round
+in two sessions and left +6.9 ps, on ``fill_in[242]`` and ``fill_in[238]``.
+Neither bit has a hold buffer: each path is the port, its wire and its port
+buffer, and those cells stand where the route stage put them. The ports'
+nets lost capacitance in the second pass all the same (total capacitance of
+each net in the SPEF of each stage, in fF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Route
+     - ECO pass 1
+     - ECO pass 2
+     - ECO pass 3
+   * - ``fill_in[238]``
+     - 12.8
+     - 12.7
+     - 8.3
+     - 5.1 (buffered)
+   * - ``fill_in[242]``
+     - 11.6
+     - 11.5
+     - 7.5
+     - 4.5 (buffered)
+   * - ``fill_in[239]``
+     - 11.0
+     - 5.0 (buffered)
+     - 4.4
+     - 5.0
+
+The second pass buffered their neighbours (``fill_in[239]``'s hold buffer
+stands beside ``fill_in[238]``'s port buffer), and its detailed route drew
+the two untouched nets again without the detours that had kept them above
+the margin. ``fill_in[238]`` went from +18.5 ps to +9.1 ps with its cells
+unmoved. So each pass can leave nets under the margin that it never
+touched, and fewer of them each time. T27's worst bit was not traced.
+
+A third pass mends what the second leaves. Run T31 took T30's database
+through a third pass (``eco_passes 3`` at the top and a third session in
+the Makefile's loop, in a scratch clone), the closing stage and the final
+stage, on C4's partition views and GDS (eight threads), then ran sign-off's
+timing checks alone (``signoff run --only timing``):
+
+.. code-block:: text
+
+   eco: pass 3, setup 54.5 ps and hold 6.9 ps on 6_eco
+   eco: 9 cells new or resized, 18 nets routed again
+   eco: detailed_route markers 0, no pin without access point
+   u_fill_s1/data_out[238]$_DFF_P_/D   236.1  248.8   12.7 (MET)
+
+   closing stage, after its second pass (its third changed nothing)
+   worst_slack_ps 54.9
+   hold_worst_slack_ps 12.8
+
+   signoff run --only timing on the final database
+   figures: period_ns=1 setup_slack_ns=0.050071 hold_slack_ns=0.012829
+
+The top's hold at FF is +12.8 ps in sign-off's timing, against the target
+of at least +9.9 ps, and setup +50.1 ps. T31 is not a release build: its
+partitions are C4's, and only the timing checks ran. The release build C5
+(``runs/release.rst``) came out of its second pass at +9.5 ps in the
+round's report and +12.6 ps in sign-off, so the third pass was not taken
+into release 1.2; it is the first step should a later build's second pass
+leave hold under the target.
 
 Bank lookup path
 ----------------
@@ -223,6 +284,29 @@ takes 64 ps. Two more changes were tried:
   tried. The engine keeps one pass (``eco_passes 1`` in
   ``flow/inv_engine.tcl``), which is K5's round.
 
-The engine's best figure is therefore K5's +7.2 ps, 0.3 ps short of C2's
+- T32 gave each lane input a second buffer, a BUFx12f in a 2.16 um fence
+  at the west edge beside its pin, so that the port's weak driver no longer
+  drives the 75 um wire, and kept both buffers do-not-touch so that repair
+  could not remove the one at the registers (it did so in the trial's first
+  placement). At placement the lane paths came out worse, because the wire's
+  delay stays and the extra stage adds its own (``4_place_paths.txt``, SS,
+  ideal clocks):
+
+  .. code-block:: text
+
+     release build, one buffer     1   16.3  131.9   73.5  773.5 ^ ack_data[115] (in)
+                                   5    5.4   30.5   60.3  833.7 ^ lane_input_6061/Y (BUFx4_ASAP7_75t_L)
+                                                               2.5   slack (MET)
+     T32, a buffer at the pin too  1    5.8   38.5   20.0  720.0 v ack_data[100] (in)
+                                   1   14.9   15.9   30.6  750.6 v lane_pin_54110/Y (BUFx12f_ASAP7_75t_L)
+                                   1    0.8   10.1   46.1  796.6 v lane_input_54109/Y (BUFx6f_ASAP7_75t_L)
+                                                             -10.9   slack (VIOLATED)
+
+  The worst placed slack went from +1.1 to -10.9 ps, and the clock tree
+  stage then stopped when hold repair could not buffer a lane port
+  (``RSZ-3009`` on ``ack_valid[1]``). The change was not taken.
+
+The engine's best figure is therefore K5's +7.2 ps, which the release
+build C5 repeated, 0.3 ps short of C2's
 +10.5 less 3, and the lane input path with its early-clocked register is
 what limits it.
