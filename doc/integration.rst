@@ -6,11 +6,10 @@ built in ASAP7 for 1.0 GHz. The chip carries 32 slices, each placed as one
 hard macro with its own power mesh on M8 and M9. These notes give what chip
 integration must provide around a slice and where the views for it are.
 
-Every figure here is from run C2, the release 1.1 build of all three levels
-(``runs/release.rst``), and the tables in ``handoff/`` are its own. C2
-rebuilt the partitions to the same netlists, DEF and views as release 1.0's
-run C1, so their figures are C1's too. Every timing figure rests on the typical-only SRAM views with 10%
-derates, so it is an estimate.
+Every figure here is from run C5, the release 1.2 build of all three levels
+(``runs/release.rst``), and the tables in ``handoff/`` are its own. Every
+timing figure rests on the typical-only SRAM views with 10% derates, so it
+is an estimate.
 
 Placement
 ---------
@@ -100,21 +99,21 @@ levels because their drops add:
    * - ``dir_bank``
      - 1.0%
      - its M6 supply pins
-     - 0.23%
-     - C1
+     - 0.24%
+     - C5
    * - ``inv_engine``
      - 1.0%
      - its M6 supply pins
      - 0.66%
-     - C1
+     - C5
    * - ``banting_dir``
      - 2.0%
      - the bumps on M9
      - VDD 1.33% (9.3 mV), VSS 1.22% (8.6 mV)
-     - C2
+     - C5
 
 The whole slice draws 110.6 mW at TT in the workload run's activity, of which
-the top's own cells draw 6.8 mW.
+the top's own cells draw 6.7 mW.
 
 Clocks
 ------
@@ -140,32 +139,32 @@ Insertion delay from each clock pin to the top's registers:
    * - ``clk``
      - SS
      - 2,142
-     - 347.8
-     - 373.3
-     - 389.3
+     - 325.7
+     - 354.4
+     - 372.2
    * - ``clk``
      - FF
      - 2,142
-     - 214.6
-     - 234.8
-     - 250.6
+     - 198.6
+     - 220.0
+     - 236.9
    * - ``ring_clk``
      - SS
      - 38
-     - 69.9
-     - 70.4
-     - 71.0
+     - 70.8
+     - 71.2
+     - 71.9
    * - ``ring_clk``
      - FF
      - 38
-     - 39.3
-     - 39.8
-     - 40.4
+     - 39.7
+     - 40.1
+     - 40.5
 
 The partitions' registers hang on a trunk of their own, with equal branches
-to the four banks. The clock reaches the banks' pins at 194.2 to 194.8 ps
-at SS and the engine's at 177.9 ps, and their own trees add a mean of 214.4
-ps in the bank and 239.8 ps in the engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
+to the four banks. The clock reaches the banks' pins at 168.2 to 169.6 ps
+at SS and the engine's at 156.2 ps, and their own trees add a mean of 216.5
+ps in the bank and 242.6 ps in the engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
 
 Resets
 ------

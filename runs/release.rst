@@ -1,6 +1,186 @@
 Release builds
 ==============
 
+Release build C5 (release 1.2)
+------------------------------
+
+C5 builds commit a8a7b42 in a clean clone beside the lock folder, with an
+empty ``build/``, by one ``make signoff RELEASE=1`` (eight threads a level,
+the partitions side by side, 11:12 to 14:37, 205 minutes). It ran through
+without a stop. Stage times in minutes, from the stages' ``.seconds`` files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to clock tree
+     - Route
+     - ECO round
+     - Closing
+     - Final
+   * - ``dir_bank``
+     - 2.8
+     - 27.5
+     - 28.2 (two passes)
+     - --
+     - 0.6
+   * - ``inv_engine``
+     - 7.1
+     - 34.4
+     - 16.1 (one pass)
+     - --
+     - 1.0
+   * - ``banting_dir``
+     - 8.6
+     - 33.7
+     - 43.6 (two passes)
+     - 19.8
+     - 0.8
+
+The clock rule and the ECO rounds, from the stages' logs:
+
+.. code-block:: text
+
+   dir_bank     cts: 93 clock nets carry the builder's rule, 46 rules kept to M4 and above
+   inv_engine   cts: 63 clock nets carry the builder's rule, 31 rules kept to M4 and above
+   banting_dir  cts: 95 clock nets carry the builder's rule, 45 rules kept to M4 and above
+   dir_bank     eco: pass 1, setup -44.7 ps and hold 12.0 ps on 6_route
+   dir_bank     eco: pass 2, setup 13.8 ps and hold 14.7 ps on 6_eco
+   inv_engine   eco: pass 2 not taken at this level
+   banting_dir  eco: pass 1, setup 48.0 ps and hold -5.9 ps on 6_route
+   banting_dir  eco: pass 2, setup 48.3 ps and hold 6.8 ps on 6_eco
+   (every pass) eco: detailed_route markers 0, no pin without access point
+   banting_dir  closing: pass 1, 0 nets with router markers
+   banting_dir  closing: 105 clock nets carry the builder's rule
+
+No ECO pass at any level fired the access-point guard or left a marker, and
+the closing stage found none to clear, so every clock net keeps the rule
+that the builder gave it.
+
+The first sign-off of the build failed only ``rebuilt`` at every level, and
+``levels`` at the top, which follows the partitions' verdicts:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dir_bank (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL inv_engine (not signed off): 29 passed; failed: rebuilt; not applicable: frozen, antenna, levels, faults
+   SIGNOFF FAIL banting_dir (not signed off): 29 passed; failed: rebuilt, levels; not applicable: frozen, antenna, faults
+
+``rebuilt`` found the committed tables to be C2's: ``clocks.tsv`` at every
+level and the top's ``scan_order.tsv`` (the top's chain order follows the
+clock arrivals). Pins, budgets and chains were the same. The tables were
+taken from the build (7f518f5), the figures were written to
+``runs/signoff.csv`` by a ``signoff run --record`` at each level, and each
+level was then judged again with ``--release`` on the same build:
+
+.. code-block:: text
+
+   signoff run --record (14:38 to 15:18)
+   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS inv_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS banting_dir: 30 passed; not applicable: frozen, antenna, faults, record
+
+   signoff run --release (15:18 to 15:50)
+   SIGNOFF PASS dir_bank: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS inv_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS banting_dir: 31 passed; not applicable: frozen, antenna, faults
+
+With ``--release`` the lock check passed at every level (3 of 3), the
+record check found every figure within its tolerance of the new record, and
+the top's ``levels`` check read both partitions' passes.
+
+The own checks of the same ``make signoff`` all passed but the top's
+floorplan check, whose order item fails on the fill bus bits, the same
+bits as in C3 (``signoff/pending``, ``floorplan_banting_dir``)::
+
+   FAIL order: fill_in bits not west to east: 2 16 30 43 57
+   FAIL order: fill_out bits not west to east: 1 2 14 16 28
+
+Figures against C2 (sign-off unless the row names a script):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C2 (release 1.1)
+     - C5 (release 1.2)
+   * - Bank setup at SS, hold at FF
+     - +18.3 / +11.2 ps
+     - +23.7 / +15.0 ps
+   * - Engine setup at SS, hold at FF
+     - +10.5 / +13.4 ps
+     - +7.2 / +11.7 ps
+   * - Top setup at SS, hold at FF, ``func``
+     - +64.1 / +13.6 ps
+     - +50.0 / +12.6 ps
+   * - Top setup at SS, hold at FF, ``shift``
+     - --
+     - +774.7 / +12.6 ps
+   * - Flat timing, ``func`` (``scripts/flat_timing``)
+     - +12.5 / +11.2 ps
+     - +17.9 / +12.6 ps
+   * - Flat timing, ``shift``
+     - +776.2 / +14.4 ps
+     - +774.7 / +14.9 ps
+   * - Partition-edge skew, SS and FF (``scripts/clock_skew``, 748 pairs)
+     - 22.1 and 32.4 ps
+     - 18.2 and 16.6 ps
+   * - Port skew at SS, register clock slew at TT
+     - 25.4 ps, 33.6 ps
+     - 28.7 ps, 33.2 ps
+   * - Top cells after routing, taps and end caps left out
+     - 9,880
+     - 9,892, the 132 spares among them
+   * - Slice power at TT; the top's leakage
+     - 110.6 mW; 0.0142 mW
+     - 110.55 mW; 0.0142 mW
+   * - The top's own power at TT (``scripts/top_figures``)
+     - 6.83 mW
+     - 6.75 mW
+   * - Hold buffers on ``fill_in`` nets (``scripts/top_figures``)
+     - 852
+     - 663
+   * - Bank, engine power at TT
+     - 22.64, 13.22 mW
+     - 22.64, 13.25 mW
+   * - IR drop at the top
+     - 1.33%
+     - 1.33%
+   * - Bank, engine cells placed
+     - 11,119, 25,687
+     - 11,268, 26,177
+
+The clock reaches the partitions' pins at 168.2 to 169.6 ps at SS (the
+banks) and 156.2 ps (the engine), about 25 ps earlier than in C2
+(``handoff/banting_dir/clocks.tsv``). The spine wires carry the builder's
+double spacing since 3e5302a; the difference was not traced further, and
+port skew and partition-edge skew pass.
+
+Spare cells on the final databases (``scripts/check_spares``), the same
+groups as C3's:
+
+.. code-block:: text
+
+   PASS distance: farthest logic cell u_completion_queue/_33_ at (30.21, 2.02) um has all of spare_00 within 20.80 um, bar 30 um
+   PASS distance: farthest logic cell u_completion/_1741_ at (166.13, 34.16) um has all of spare_09 within 26.81 um, bar 30 um
+   PASS distance: farthest logic cell u_egress/u_port/_153_ at (1.43, 77.62) um has all of spare_01 within 42.61 um, bar 50 um
+
+The engine's setup is K5's, 0.3 ps short of C2's less 3 ps; four changes
+were tried on the engine (``runs/candidate_misses.rst``), and
+it stays listed in ``signoff/pending``. The top's hold at FF came out of
+the ECO round at +9.5 ps and of the closing stage at +10.1 ps in the flow's
+own reports, and sign-off read +12.6 ps. Run T31 showed that a third ECO
+pass lifts a database left at +6.9 ps to +12.8 ps; C5 did not need it, and
+it was not taken into the release.
+
+Not judged in C5: antennas, since the kit has no antenna rules; LVS traces
+the GDS's metal and vias to the cells' pins, since the kit has no LVS deck,
+and does not look inside the partitions at the top. The DRC deck ran on 36
+of the bank's 90 windows, 36 of the engine's 68 and 135 of the top's 672,
+and markers in the rules that stock blocks break too are not judged. The
+engine's one surviving mutant is the sent-queue clock gate, as in C2, which
+only an extra bench catches and a release run does not count.
+
 Release build C4 (release 1.2), stopped
 ---------------------------------------
 

@@ -649,3 +649,36 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 router markers after the second pass
      - --
      - `release <release.rst>`_
+   * - T31
+     - a8a7b42 with a third ECO pass at the top (not taken)
+     - ``banting_dir``
+     - T30's ECO database through a third ECO pass (9 cells, 18 nets routed again, 0 markers), the closing stage (0 markers) and the final stage on C4's partition views and GDS, then ``signoff run --only timing``
+     - +50.1 (sign-off timing), +54.9 (closing stage)
+     - 0
+     - +12.8 ps at FF (sign-off timing), from +6.9
+     - 0
+     - 0 router markers
+     - --
+     - `candidate misses <candidate_misses.rst>`_
+   * - T32
+     - a8a7b42 with a second lane input buffer at each pin (not taken)
+     - ``inv_engine``
+     - a BUFx12f beside each lane pin in a fence at the west edge, both lane buffers do-not-touch; the lane paths came out worse at placement, and the clock tree stage stopped on ``RSZ-3009`` (hold repair on a lane port)
+     - -10.9 (placement, against +1.1 in the release build)
+     - -46.6
+     - --
+     - --
+     - --
+     - --
+     - `candidate misses <candidate_misses.rst>`_
+   * - C5
+     - a8a7b42 (tables in 7f518f5)
+     - all three
+     - release 1.2 build: clean clone, one ``make signoff RELEASE=1``, 205 minutes; every stage, the hand-off views, sign-off and the own checks; first sign-off failed ``rebuilt`` (C2's tables), then ``--record`` and ``--release`` on the same build with C5's tables
+     - bank +23.7, engine +7.2, top +50.0 (sign-off)
+     - 0
+     - bank +15.0, engine +11.7, top +12.6 ps at FF (sign-off)
+     - 0
+     - 0 (sign-off DRC at every level; no ECO marker, no access-point guard)
+     - 1,640.4, 3,555.0, 1,598.7 std (sign-off)
+     - `release <release.rst>`_
