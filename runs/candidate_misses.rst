@@ -110,7 +110,8 @@ in two sessions and left +6.9 ps, on ``fill_in[242]`` and ``fill_in[238]``.
 Neither bit has a hold buffer: each path is the port, its wire and its port
 buffer, and those cells stand where the route stage put them. The ports'
 nets lost capacitance in the second pass all the same (total capacitance of
-each net in the SPEF of each stage, in fF):
+each net in the SPEF of each stage, in fF; pass 1's SPEF is C4's round,
+which T30's first pass repeated, and pass 3's is run T31's, below):
 
 .. list-table::
    :header-rows: 1
