@@ -202,7 +202,7 @@ estimate. Runs are listed in [runs/runs.rst](runs/runs.rst).
 | Utilization at floorplan | bank 52%, engine 54% | 51.9%, 53.8% (52.5%, 54.2% with taps); after route 55.6%, 62.9% (`scripts/check_cells`) |
 | SLVT share | at most 32% | bank 3.4%, engine 4.6%, top 2.2% of cells after route (`scripts/check_cells`) |
 | Outline | about 1.2:1, channels at most 12 um; frozen at bank 8,480, engine 6,470, top 63,951 um2 | 277.0 x 230.9 um (1.20:1), channel 11.3 um; 8,479.5, 6,469.9 and 63,950 um2 |
-| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; floorplan check passes |
+| Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; the floorplan check's layer items pass at every level |
 | Scan chains | about 1,000 flops, one domain each | bank 1,054 and 1,053; engine 4 x 852; top 2 x 1,071 on `clk`, 38 on `ring_clk`; shift simulation passes at every level (`scripts/scan_shift`) |
 | Static IR drop | at most 3% (partitions 1%, top 2%) | bank 0.24%, engine 0.66%; top VDD 1.33% (9.3 mV), VSS 1.22% (8.6 mV) |
 | Power at TT | -- | bank 22.6 mW, engine 13.3 mW, whole slice 110.55 mW, of it the top's own 6.75 mW (top sign-off, `scripts/top_figures`) |
