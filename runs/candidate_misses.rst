@@ -295,7 +295,7 @@ takes 64 ps. Two more changes were tried:
 
   .. code-block:: text
 
-     release build, one buffer     1   16.3  131.9   73.5  773.5 ^ ack_data[115] (in)
+     C5, one buffer                1   16.3  131.9   73.5  773.5 ^ ack_data[115] (in)
                                    5    5.4   30.5   60.3  833.7 ^ lane_input_6061/Y (BUFx4_ASAP7_75t_L)
                                                                2.5   slack (MET)
      T32, a buffer at the pin too  1    5.8   38.5   20.0  720.0 v ack_data[100] (in)
@@ -303,7 +303,8 @@ takes 64 ps. Two more changes were tried:
                                    1    0.8   10.1   46.1  796.6 v lane_input_54109/Y (BUFx6f_ASAP7_75t_L)
                                                              -10.9   slack (VIOLATED)
 
-  The worst placed slack went from +1.1 to -10.9 ps, and the clock tree
+  The stage's worst slack (``4_place_timing.txt``) went from +1.1 ps in C5
+  to -10.9 ps, and the clock tree
   stage then stopped when hold repair could not buffer a lane port
   (``RSZ-3009`` on ``ack_valid[1]``). The change was not taken.
 
