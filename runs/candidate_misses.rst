@@ -304,8 +304,8 @@ takes 64 ps. Two more changes were tried:
                                                              -10.9   slack (VIOLATED)
 
   The stage's worst slack (``4_place_timing.txt``) went from +1.1 ps in C5
-  to -10.9 ps, and the clock tree
-  stage then stopped when hold repair could not buffer a lane port
+  to -10.9 ps, and the clock tree stage then stopped when hold repair could
+  not buffer a lane port
   (``RSZ-3009`` on ``ack_valid[1]``). The change was not taken.
 
 The engine's best figure is therefore K5's +7.2 ps, which the release
