@@ -15,12 +15,14 @@ module handshake_receiver (
     .data_out(request_sync)
   );
 
-  // A request still high after a reset of this side is served again, which
-  // repeats a register write at most once.
+  // The acknowledge is held high through a reset of this side, so a request
+  // that is still high when the reset ends is closed without being served.
+  // It may be a write that the reset cut, or the power-up value of a sender
+  // whose clock has not run.
   assign capture = request_sync & ~acknowledge;
 
   always_ff @(posedge clk) begin
-    acknowledge <= reset_n & request_sync;
+    acknowledge <= ~reset_n | request_sync;
   end
 
 endmodule
