@@ -1,5 +1,6 @@
-# Every engine port is registered inside, so the engine keeps 400 ps of the
-# period, the top wire 200 ps and the register on the other side 400 ps.
+# Every engine port but the lanes is registered inside, so the engine keeps
+# 400 ps of the period, the top wire 200 ps and the register on the other side
+# 400 ps.
 set core [at_mean_arrival clk]
 
 # RESET AND TEST
@@ -15,8 +16,9 @@ set_output_delay {*}$core -max 600 [get_ports {snoop_credit[*] cmp_valid[*] cmp_
 set_output_delay {*}$core -min 0 [get_ports {snoop_credit[*] cmp_valid[*] cmp_payload[*]}]
 
 # ACKNOWLEDGMENT LANES
-# The lanes run from the slice's west pins straight to the engine's flops, so
-# the engine sees the port's 550 ps plus about 150 ps of top wire.
+# The lanes run from the slice's west pins to the engine's lane registers
+# through one gate level of id predecode, so the engine sees the port's 550 ps
+# plus about 150 ps of top wire.
 set_input_delay {*}$core -max 700 [get_ports {ack_valid[*] ack_data[*]}]
 set_input_delay {*}$core -min 0 [get_ports {ack_valid[*] ack_data[*]}]
 
