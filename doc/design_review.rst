@@ -109,7 +109,7 @@ Second review
    * - R2
      - ``rst_n`` drops the core side's acknowledge before the ring side sees it; the core then waits for the request to fall and the ring side for the acknowledge: the handshake hangs.
      - medium
-     - A receiver serves a request that is still high after its reset; only a sender waits for the other side to be low. A repeated write is harmless.
+     - Only a sender waits for the other side to be low, and a receiver holds its acknowledge high while its own side is in reset, so the sender closes its transfer (finding M4).
      - bench reset runs, ``rst_n`` asserted in each cycle of a ring write
    * - R3
      - ``rst_n`` alone forgets live copies, and an acknowledgment still in the network completes a new transaction that reuses its id.
@@ -120,9 +120,9 @@ Second review
 Findings from the models and the bench
 --------------------------------------
 
-These were found while the design was built, by the protocol models and by
-the top-level bench, and changed the plan. They were checked the same way as
-the review's findings.
+These were found by the protocol models, by the top-level bench and by
+simulation from random start states, and changed the plan. They were checked
+the same way as the review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,8 @@ the review's findings.
      - high
      - Core obligation 5: no notice or writeback for a line while the core's own request for it is outstanding.
      - message model (variant ``NOTICE_DURING_REQUEST``: counterexample); bench check on every notice and writeback in every run, and case ``no_notice_with_upgrade``
+   * - M4
+     - ``ring_clk`` has not run since power-up, and the ring node's request flop holds 1 with random hold data. After ``rst_n`` the core side serves that request: CONTROL is written 0 (``req_ready`` never rises) or a spurious ERROR_CLEAR is sent, again after every later ``rst_n``. With ``clk`` stopped, the ring's copy takes the core side's power-up data after ``ring_rst_n``.
+     - high
+     - A receiver holds its acknowledge high through its own reset, so a request still high when the reset ends is closed without being served. A ring write that meets the core reset is answered busy or dropped, and CONTROL is 1 after it.
+     - bench ``test=reset_core``, ``ring_clk`` stopped with a CONTROL write open across two core resets; ``test=reset_ring``, ``clk`` stopped in each phase of a status transfer across a ring reset

@@ -187,6 +187,13 @@ synchronizer stage (1,000 ps).
      - 8 ``ring_clk`` cycles
      - the ring node, its frame state and its copy of CONTROL and STATUS
 
+Either reset may be applied alone, also while the other clock is stopped or
+has not yet run. CONTROL is 1 after ``rst_n``, and the ring's copy reads 0
+after ``ring_rst_n`` until the core domain's next transfer, whatever state the
+other domain powered up in. A ring write that meets the core reset is answered
+busy or dropped (interface specification, Resets), so the ring master writes
+CONTROL again after ``rst_n`` if it needs a value other than 1.
+
 ``rst_n`` clears every transaction and the whole directory. After it, the slice
 knows of no copy, so the system must not send it a request until:
 

@@ -11,8 +11,13 @@ registers, fully enough to verify the slice from it. Times are in cycles of
 Ports
 -----
 
-Every port except the fill bus is registered inside the slice: an input goes
-straight to a flop and an output comes straight from one.
+Every output comes straight from a flop, and most inputs go straight to one.
+These inputs pass logic first: ``req_valid`` (a multiplexer ahead of the skid
+buffer), ``resp_ready`` and ``snoop_ready`` (the hold enable of their port's
+output register and the sent strobe, in the same cycle), ``ack_valid`` and the
+lane ids in ``ack_data`` (predecoded and gated with the valid ahead of the lane
+registers) and ``ring_in`` (decoded, with its hop count reduced, ahead of
+``ring_out``).
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +117,10 @@ Valid and ready follow the usual rule on all three handshake ports: a transfer
 happens in a cycle in which both are high, and once the slice raises
 ``resp_valid`` or ``snoop_valid`` it keeps the valid and the data unchanged until
 the transfer. The slice never drops, repeats or reorders beats on these ports
-because of ``resp_ready`` or ``snoop_ready``, which may change in any cycle. Both
-output ports run at one beat per cycle while their ready stays high. The lanes
+because of ``resp_ready`` or ``snoop_ready``, which may change in any cycle. The
+response port runs at one beat per cycle while ``resp_ready`` stays high, and the
+snoop port while ``snoop_ready`` is high and the fence (see Ordering) holds no
+snoop. The lanes
 have no ready: every lane beat whose valid is high is taken.
 
 Packets
@@ -307,6 +314,10 @@ and sends the grant. Retry, with no change, answers:
 - a request that needs a transaction when its bank has no free transaction id
   or no free entry in its snoop queue.
 
+Each bank's snoop queue holds four snoops, which move on to ten entries that
+the four banks share. A bank retries for lack of a snoop entry when its four
+are taken, which happens only while the shared ten are full.
+
 Retry asks the core to send the request again later; it leaves no state behind.
 
 Transactions
@@ -332,7 +343,8 @@ completions wait until the port takes beats.
 
 An acknowledgment whose id is not in flight, or one more than the count still
 expects, sets a sticky error bit (see Control ring) and is otherwise ignored;
-the count stays at zero.
+the count stays at zero. An acknowledgment that arrives after its transaction is
+ready to complete and before its grant leaves may set either error bit.
 
 Core obligations
 ----------------
@@ -369,15 +381,22 @@ Ordering
   earlier, so a core always sees its grant before an invalidation of the line
   it was granted. The slice holds each snoop until every response produced
   before it has left the response port in an earlier cycle, because beats that
-  leave the two ports in one cycle have no defined order in the network.
+  leave the two ports in one cycle have no defined order in the network. The
+  fence counts the responses that have entered the egress when the snoop
+  reaches the top's snoop queue, so a snoop can also wait for responses
+  produced after it.
 - The grant that completes a transaction leaves after the transaction's snoop
   has left.
 - A completion and a request for the same line can meet in the bank. Which goes
   first is free: the request then gets retry, or is handled against the state
-  that the completion wrote. The grant of the completion leaves the slice no
-  later than any response to that later request.
-- Responses of different banks, and of the transaction completions, leave in an
-  order that is free.
+  that the completion wrote. The completion's grant and the response to that
+  later request leave in either order. A request that the port takes after the
+  completion's grant has left is handled against the state that the completion
+  wrote.
+- Responses of different banks leave in an order that is free, and so do the
+  banks' responses against the completion grants. Completion grants leave in the
+  order in which their transactions complete, and after ``rst_n`` the round
+  robin over the banks starts at bank 0.
 - Snoops of different banks leave in an order that is free.
 - Acknowledgments for different transactions may arrive in any order and
   together.
@@ -410,7 +429,8 @@ port:
 
 Sustained rates: one request per cycle at the request port and eight
 acknowledgments per cycle on the lanes, over a workload spread evenly across
-the four banks.
+the four banks (the banks taken in turn or at random, a quarter of the requests
+each).
 
 Fill bus
 --------
@@ -459,9 +479,12 @@ passes unchanged, as do the other three bytes.
    * - 0x01
      - done: read data valid, or write accepted
    * - 0x02
-     - busy: a write is still being carried to the core domain; this one was not taken
+     - busy: a write is still being carried to the core domain, or the core domain is in reset (see Resets); this one was not taken
    * - 0x03
      - no such register, or a write to a read-only register; nothing changed, read data 0
+
+A write to a missing or read-only register gets 0x03 also while a write is
+being carried.
 
 Registers:
 
@@ -494,7 +517,19 @@ a request and acknowledge handshake, and the ring side refuses the next write
 (busy) until the handshake of the last one has closed. The core domain sends its
 CONTROL and STATUS values back by a second handshake, repeated without end, so a
 read returns a copy that is at most 40 ns old while both domains run. After
-``ring_rst_n`` the copy reads 0 until the first transfer arrives.
+``ring_rst_n`` the copy reads 0 until the first transfer that the core domain
+starts after the ring reset arrives, whatever state the core domain is in.
+
+While both domains run out of reset, a ring write acts in the core domain
+within 24 ns of its data byte, and the node answers busy for at most 64 ns
+after taking it. After ``ring_rst_n`` rises the copy reads 0 for at most 40 ns
+plus three ``ring_clk`` cycles. A lane beat sets its STATUS error bit within 4
+cycles, and a change of accept enable reaches ``req_ready`` within 4 cycles.
+
+Either clock may stop. While ``clk`` is stopped the ring answers reads with the
+last copy, takes one write and answers busy to later ones until ``clk`` runs
+again and carries it out. While ``ring_clk`` is stopped the core domain runs on
+with its CONTROL.
 
 While accept enable is 0, ``req_ready`` stays low; responses, snoops,
 acknowledgments and completions carry on, so the slice drains.
@@ -503,7 +538,9 @@ Resets
 ------
 
 Both resets are synchronous and active low, and each is synchronized by two
-flops in its own domain.
+flops in its own domain. Cycle 0 of a reset edge is the first edge of the
+reset's own clock that samples the new level, and the cycles and times below
+count from it.
 
 .. list-table::
    :header-rows: 1
@@ -523,26 +560,29 @@ stages, the reset pipeline and the port register) until the sweep ends,
 ``req_ready``, ``resp_valid`` and ``snoop_valid`` are low. Lane beats are
 ignored while the reset is asserted. A lane beat that arrives during the sweep
 finds no transaction and sets the idle error, as any acknowledgment for an idle
-transaction does. The
-sweep ends 270 cycles after ``rst_n`` rises at the latest; ``req_ready`` then
-rises (if accept enable is 1). A request offered in the first cycle after
-``rst_n`` rises waits until then and is taken. The directory comes back empty:
-the slice forgets every line, transaction and outstanding response, so the
-system must clear the cores' copies and drain the network before it sends
+transaction does. The sweep ends 270 cycles after ``rst_n`` rises at the latest;
+``req_ready`` then rises (if accept enable is 1). A request offered in the first
+cycle after ``rst_n`` rises waits until then and is taken. The directory comes
+back empty: the slice forgets every line, transaction and outstanding response,
+so the system must clear the cores' copies and drain the network before it sends
 requests again (see the integration notes). The ring keeps running. A ring read
-during the core reset returns the last copy. A ring write whose handshake is
-still open when ``rst_n`` rises is carried out after the reset; one that was
-carried out before ``rst_n`` fell is undone by it. The handshake never stalls
-because of a core reset.
+during the core reset returns the copy from before the reset. A ring write whose
+data byte reaches the node from 16 ns after ``rst_n`` falls until 8 ns after it
+rises is answered busy and not taken, and one that reaches it 16 ns or more
+after the rise is served as usual. A write taken before the reset reaches the
+core domain is either carried out and then undone by the reset, or dropped, so
+CONTROL is 1 after every ``rst_n``, whatever state the ring side is in and
+whether or not ``ring_clk`` runs.
 
 ``ring_rst_n`` alone. From the third ``ring_clk`` cycle after it falls until two
-``ring_clk`` cycles after it rises, ``ring_out`` is 0 and ``ring_in`` is ignored; from the third cycle on,
-frames are served. A frame that is on the ring when the reset falls is lost.
-The core domain keeps running, with its CONTROL unchanged. A write that the
-ring node accepted is carried out whole if the core domain has seen its
-request before the ring reset reaches the node, two ``ring_clk`` edges after
-``ring_rst_n`` falls, and dropped whole otherwise; CONTROL never
-takes a mix of values.
+``ring_clk`` cycles after it rises, ``ring_out`` is 0 and ``ring_in`` is
+ignored. The ``ring_in`` byte of cycle 2 after the rise may be forwarded or
+ignored, and frames from cycle 3 on are served. A frame that is on the ring when
+the reset falls is lost. The core domain keeps running, with its CONTROL
+unchanged. A write that the ring node accepted is carried out whole if the core
+domain has seen its request before the ring reset reaches the node, two
+``ring_clk`` edges after ``ring_rst_n`` falls, and dropped whole otherwise;
+CONTROL never takes a mix of values.
 
 Both together. The slice behaves as after each alone, independent of the order
 in which they rise.

@@ -50,7 +50,8 @@ Memories, clock gates and synchronizers stand behind wrappers
 Partition interfaces
 --------------------
 
-Every partition port is registered inside the partition. Flow control between
+Every partition port is registered inside the partition, the engine's lanes
+behind one gate level of id predecode (see Engine). Flow control between
 levels is by credits: a sender holds one credit per free entry of the receiving
 queue and spends it with each valid, and the receiver returns a one-cycle credit
 pulse when it frees the entry.
@@ -225,9 +226,9 @@ The lane register holds each acknowledgment's id predecoded into two one-hot
 halves, the valid with the low three bits and the high four bits alone, so a
 counter's match is one AND gate. The predecode is one gate level between the
 engine's lane pins and that register, inside the 300 ps that the 700 ps lane
-budget leaves, and it is the only logic ahead of a port register in the
-design. Each counter registers its excess flag, and the sticky error bit
-follows one cycle later.
+budget leaves. The slice's other inputs that pass logic ahead of their first
+register are named in the interface specification (Ports). Each counter
+registers its excess flag, and the sticky error bit follows one cycle later.
 
 A start initializes its transaction's counter with the expected count the cycle
 it arrives and queues its snoop in the bank's snoop queue. A round robin hands
@@ -309,6 +310,18 @@ so gated registers are clocked while reset is asserted. ``ring_rst_n`` passes a
 two-flop synchronizer on ``ring_clk``; its minimum of 8 ring cycles covers that
 and the frame state. The handshake hold registers have no reset, so a reset of
 either side never changes data that the other side may be capturing.
+
+Each handshake's receiver holds its acknowledge high while its own side is in
+reset, and a sender starts a transfer only when both its request and the
+acknowledge are low. A request that is still high when the receiver leaves
+reset is therefore closed without being served. That request may be a transfer
+cut by the reset, or the power-up state of a sender whose clock has not yet
+run, and serving it would write random hold data. A sender that sees the
+acknowledge high during the other side's reset drops its request, and the
+ring node answers busy until the acknowledge falls after that reset. CONTROL
+is thus 1 after every ``rst_n``, and the ring's copy is 0 after every
+``ring_rst_n`` until the core domain's next transfer, whatever the other side
+holds. Neither handshake can hang on a reset.
 
 Top clock tree targets
 ----------------------
