@@ -196,32 +196,34 @@ if {[llength $unannotated] > $::env(FLAT_MAX_UNANNOTATED)} {
 }
 
 # SLACK
-# Setup at the slow corner and hold at the fast one.
-set check [dict get {slow setup fast hold} $corner]
-set side [dict get {setup max hold min} $check]
-set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
-if {$worst > 1e6} {
-  fail "no constrained $check path"
-}
-figure ${check}_worst_slack_ps [format %.1f $worst]
-figure ${check}_wns_ps [format %.1f [expr {min($worst, 0.0)}]]
-figure ${check}_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
-figure ${check}_failing_endpoints [sta::endpoint_violation_count $side]
-
+# Setup and hold at the slow corner, hold again at the fast one.
 set paths [open $report.worst w]
-set index 0
-foreach path_end [find_timing_paths -path_delay $side -group_path_count $path_count \
-    -endpoint_path_count 1 -sort_by_slack] {
-  if {[incr index] > $path_count} {
-    break
+file delete $report.paths
+foreach check [dict get {slow {setup hold} fast hold} $corner] {
+  set side [dict get {setup max hold min} $check]
+  set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+  if {$worst > 1e6} {
+    fail "no constrained $check path"
   }
-  puts $paths [format "%.1f %s %s" [get_property $path_end slack] \
-    [get_full_name [get_property $path_end startpoint]] \
-    [get_full_name [get_property $path_end endpoint]]]
+  figure ${check}_worst_slack_ps [format %.1f $worst]
+  figure ${check}_wns_ps [format %.1f [expr {min($worst, 0.0)}]]
+  figure ${check}_tns_ps [format %.1f [expr {[sta::total_negative_slack_cmd $side] * 1e12}]]
+  figure ${check}_failing_endpoints [sta::endpoint_violation_count $side]
+
+  set index 0
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count $path_count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    if {[incr index] > $path_count} {
+      break
+    }
+    puts $paths [format "%s %.1f %s %s" $check [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] \
+      [get_full_name [get_property $path_end endpoint]]]
+  }
+  report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
+    -fields {slew cap fanout} -digits 1 >> $report.paths
 }
 close $paths
-report_checks -path_delay $side -group_path_count $path_count -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 1 > $report.paths
 
 figure complete 1
 close $figures
