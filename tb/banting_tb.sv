@@ -117,15 +117,22 @@ module banting_tb;
   localparam int COMPLETION_GAP = 4;             // cycles between completions that must not contend
 
   // CLOCKS
+  // A stopped clock is held low and skips whole periods, so it comes back on
+  // its own edge grid.
   real period_ns = 1.0;
   logic clk = 0;
   logic ring_clk = 0;
+  bit clk_running = 1;
+  bit ring_clk_running = 1;
+  bit clk_phase = 0;
+  bit ring_clk_phase = 0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk = ~clk;
+      clk_phase = ~clk_phase;
+      clk = clk_phase & clk_running;
     end
   end
 
@@ -133,7 +140,8 @@ module banting_tb;
     #(RING_PHASE_NS);
     forever begin
       #(RING_PERIOD_NS / 2.0);
-      ring_clk = ~ring_clk;
+      ring_clk_phase = ~ring_clk_phase;
+      ring_clk = ring_clk_phase & ring_clk_running;
     end
   end
 
@@ -617,6 +625,11 @@ module banting_tb;
     bit zero_output;
     bit skip_output;
     rc = ring_cycle;
+    if (rc >= cycle_limit) begin
+      $display("[%0d] watchdog: %s ran past %0d ring cycles", cycle, test_name, cycle_limit);
+      $display("BENCH FAIL");
+      $finish;
+    end
     byte_in = ring_in;
     ignore_input = ring_reset && rc >= ring_fall && (ring_rise < 0 || rc < ring_rise + 2);
     zero_output = ring_reset && rc >= ring_fall + RING_LAG && (ring_rise < 0 || rc < ring_rise + 3);
@@ -831,6 +844,17 @@ module banting_tb;
       tick(1);
       waited++;
     end
+  endtask
+
+  // Waits for the sweep, which must end with req_ready high
+  task automatic expect_ready(input string what);
+    while (!req_ready && cycle <= reset_rise + SWEEP_LIMIT) begin
+      tick(1);
+    end
+    if (!req_ready) begin
+      fail($sformatf("%s: req_ready low %0d cycles after rst_n rose", what, cycle - reset_rise));
+    end
+    wait_sweep();
   endtask
 
   // Waits until the ring node serves frames again
@@ -3011,6 +3035,8 @@ module banting_tb;
   task automatic test_reset_core();
     logic [7:0] data;
     logic [7:0] result;
+    int frames_before;
+    int line;
     make_pool(3, 10, 0);
     cores.delivery_jitter = 2;
 
@@ -3046,20 +3072,33 @@ module banting_tb;
       expect_register(RING_ADDR_CONTROL, 8'h01, "after the core reset");
     end
 
-    // A WRITE ISSUED DURING THE RESET IS CARRIED OUT AFTER IT
+    // WRITES DURING THE RESET ARE ANSWERED BUSY
+    // The last data byte reaches the node at least 4 ns before rst_n rises.
     fork
+      core_reset_pulse(120, 0);
       begin
-        core_reset_begin();
-        tick(59);
-        core_reset_end(0);
-      end
-      begin
-        tick(2);
-        ring_write_done(RING_ADDR_CONTROL, 8'h00);
+        tick(21);
+        while (cycle + 16 < reset_fall + 120) begin
+          ring_write(RING_ADDR_CONTROL, 8'h00, result);
+          if (result !== RING_RESULT_BUSY) begin
+            fail($sformatf("write %0d cycles after rst_n fell: result %h, expected busy", cycle - reset_fall, result));
+          end
+        end
       end
     join
+    expect_ready("after writes refused in the core reset");
+    expect_register(RING_ADDR_CONTROL, 8'h01, "after writes refused in the core reset");
+
+    // A WRITE 16 NS AFTER THE RESET IS TAKEN
+    // Its data byte reaches the node 16 to 20 ns after cycle 0 of the rise.
+    core_reset_pulse(16, 0);
+    tick(9);
+    ring_write(RING_ADDR_CONTROL, 8'h00, result);
+    if (result !== RING_RESULT_OK) begin
+      fail($sformatf("write 9 cycles after rst_n rose: result %h", result));
+    end
     wait_sweep();
-    control_outcome(1, 0, "write during the core reset");
+    control_outcome(1, 0, "write just after the core reset");
 
     // A WRITE CARRIED OUT BEFORE THE RESET IS UNDONE
     ring_write_done(RING_ADDR_CONTROL, 8'h00);
@@ -3068,6 +3107,43 @@ module banting_tb;
     core_reset_pulse(16, 0);
     wait_sweep();
     control_outcome(0, 1, "write undone by the core reset");
+
+    // RING CLOCK STOPPED WITH A WRITE OPEN
+    // The bench may not look inside the design, so the open write is made at
+    // the ports. ring_clk stops right after the node takes the data byte,
+    // which leaves its request high with data 0 for as long as it is stopped.
+    tick(80);
+    frames_before = rx_count;
+    ring_queue.push_back(8'hC0);
+    ring_queue.push_back(RING_ADDR_CONTROL);
+    ring_queue.push_back(8'h00);
+    ring_queue.push_back(8'h00);
+    while (ring_queue.size() > 0) begin
+      ring_tick(1);
+    end
+    ring_clk_running = 0;
+    tick(40);
+    if (req_ready) begin
+      fail("ring_clk stopped: the open write of CONTROL 0 was not carried out");
+    end
+    core_reset_pulse(16, 0);
+    expect_ready("first core reset with ring_clk stopped");
+    line = make_line(2, 210, 16'h31);
+    request(3, line, OP_READ_EXCLUSIVE, RESP_GRANT_EXCLUSIVE, "ring_clk stopped");
+    request(3, line, OP_WRITEBACK, RESP_WRITEBACK_ACK, "ring_clk stopped");
+    core_reset_pulse($urandom_range(16, 36), 1);
+    expect_ready("second core reset with ring_clk stopped");
+    settle("second core reset with ring_clk stopped");
+    request(4, line, OP_READ_SHARED, RESP_GRANT_SHARED, "ring_clk stopped");
+    settle("ring_clk stopped");
+
+    ring_clk_running = 1;
+    ring_tick(8);
+    if (rx_count != frames_before + 1 || rx_frames[rx_frames.size() - 1][3] !== RING_RESULT_OK) begin
+      fail("ring_clk restarted: the write that was left open did not return done");
+    end
+    control_outcome(0, 1, "ring_clk restarted after two core resets");
+    expect_status("ring_clk restarted after two core resets");
 
     // IN EACH CYCLE OF A RING WRITE
     for (int offset = 0; offset < 48; offset++) begin
@@ -3149,6 +3225,27 @@ module banting_tb;
       wait_ring_ready();
       control_outcome(offset >= 0, offset < 12, $sformatf("ring reset %0d ring cycles into a ring write", offset));
     end
+
+    // CORE CLOCK STOPPED OVER A RING RESET
+    // The status request is high for about half of each transfer, so the
+    // stop points are spread over a whole transfer.
+    settle("before the core clock stops");
+    for (int stop = 0; stop < 12; stop++) begin
+      tick(1 + 3 * stop);
+      clk_running = 0;
+      ring_reset_begin();
+      ring_tick(7 + stop % 9);
+      ring_reset_end();
+      wait_ring_ready();
+      ring_tick(30 + 2 * stop);
+      expect_register(RING_ADDR_CONTROL, 8'h00, $sformatf("ring reset with clk stopped (stop %0d)", stop));
+      expect_register(RING_ADDR_STATUS, 8'h00, $sformatf("ring reset with clk stopped (stop %0d)", stop));
+      expect_register(RING_ADDR_ID, RING_ID_VALUE, $sformatf("ring reset with clk stopped (stop %0d)", stop));
+      clk_running = 1;
+      expect_status($sformatf("clk restarted after a ring reset (stop %0d)", stop));
+      expect_register(RING_ADDR_CONTROL, 8'h01, $sformatf("clk restarted after a ring reset (stop %0d)", stop));
+    end
+    control_outcome(0, 1, "clk restarted after ring resets");
     start_traffic(90);
     tick(500);
   endtask
