@@ -576,13 +576,14 @@ whether or not ``ring_clk`` runs.
 
 ``ring_rst_n`` alone. From the third ``ring_clk`` cycle after it falls until two
 ``ring_clk`` cycles after it rises, ``ring_out`` is 0 and ``ring_in`` is
-ignored. The ``ring_in`` byte of cycle 2 after the rise may be forwarded or
-ignored, and frames from cycle 3 on are served. A frame that is on the ring when
-the reset falls is lost. The core domain keeps running, with its CONTROL
-unchanged. A write that the ring node accepted is carried out whole if the core
-domain has seen its request before the ring reset reaches the node, two
-``ring_clk`` edges after ``ring_rst_n`` falls, and dropped whole otherwise;
-CONTROL never takes a mix of values.
+ignored. The bytes of cycles 0 and 1 after the fall are handled normally. The
+``ring_in`` byte of cycle 2 after the rise may be forwarded or ignored, and
+frames from cycle 3 on are served. A frame that is on the ring when the reset
+falls is lost. The core domain keeps running, with its CONTROL unchanged. A
+write that the ring node accepted is carried out whole if the core domain has
+seen its request before the ring reset reaches the node, two ``ring_clk`` edges
+after ``ring_rst_n`` falls, and dropped whole otherwise; CONTROL never takes a
+mix of values.
 
 Both together. The slice behaves as after each alone, independent of the order
 in which they rise.
