@@ -1,0 +1,133 @@
+Control node reset repair (run C6)
+==================================
+
+Cause
+-----
+
+A sender of either control node handshake clears its request only by a
+synchronous reset on its own clock, and its hold register has no reset. A
+sender whose clock has not run since power-up therefore keeps a random
+request and random hold data. The receiver served any request that it found
+high once its own reset had ended (``capture = request_sync & ~acknowledge``
+with ``acknowledge <= reset_n & request_sync``). With ``ring_clk`` still and
+the ring node's request at 1, every ``rst_n`` was followed by a write of
+CONTROL from the hold data. Hold data 0 wrote accept enable 0, and
+``req_ready`` never rose. The status handshake has the same structure, so
+with ``clk`` still the ring's copy took the core side's power-up data after
+``ring_rst_n``.
+
+A receiver cannot tell a transfer that its reset cut from a sender that was
+never reset, so the rule of serving a request still high after the reset was
+itself the fault.
+
+Fix
+---
+
+The receiver holds its acknowledge high while its side is in reset
+(``acknowledge <= ~reset_n | request_sync``), commit 8711ee1. A request still
+high when the reset ends is closed without being served. A sender that sees
+the acknowledge during the other side's reset drops its request, and the ring
+node answers busy until the acknowledge falls after the reset. A ring write
+whose handshake is open when the core reset reaches the core domain is now
+dropped, where it used to be carried out after the reset. The interface
+specification (Resets) states the busy window, and CONTROL is 1 after every
+``rst_n``.
+
+Bench
+-----
+
+The bench may not reach inside the design, so the open request is made at the
+ports: ``ring_clk`` stops right after the node takes the data byte of a CONTROL
+write of 0, and ``clk`` stops at 12 points spread over a status transfer. On
+the previous receiver (commit 74196c6's ``handshake_receiver``, all else as
+c8cf6c7):
+
+.. code-block:: text
+
+   test=reset_core  first core reset with ring_clk stopped: req_ready low 271 cycles after rst_n rose
+   test=reset_core  ring_clk restarted after two core resets: CONTROL reads 00
+   test=reset_core  write 43 cycles after rst_n fell: result 01, expected busy
+   test=reset_ring  ring reset with clk stopped (stop 0): register 01 reads 01 result 01, expected 00
+   (10 of the 12 stop points fail; with the busy section removed, the ring_clk case fails alone)
+
+On the repaired receiver every run passes, the twelve runs in 15.4 s (the
+limit is 40 s), ``test=reset_core`` in 29,123 cycles (27,715 before) and
+``test=reset_ring`` in 11,905 (10,155). The top's configuration gives 100% of
+lines and branches and catches all 50 mutants.
+
+Build C6
+--------
+
+C6 builds every level from a clean clone with an empty ``build/``, eight
+threads a level, the partitions side by side: synthesis at 8711ee1, the
+partitions from floorplan on at 61a752b (the engine was started again after
+a comment in its budget file changed, since the files beside a level's SDC
+are inputs of its stages), and the top at c8cf6c7. RTL, flow and constraints
+are the same at all three, but for that comment. This machine ran each stage
+at about 2.1 times C5's time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesis to clock tree (min)
+     - Route (min)
+     - ECO round (min)
+   * - ``dir_bank``
+     - 5.3 (C5 2.8)
+     - 59.2 (27.5)
+     - 65.4 (28.2)
+   * - ``inv_engine``
+     - 12.6 (C5 7.1)
+     - 65.5 (34.4)
+     - 34.2 (16.1)
+   * - ``banting_dir``
+     - 13.5 (C5 8.6)
+     - 68.1 (33.7)
+     - see below
+
+The partitions came out as in C5. Their ECO rounds print C5's lines, and
+their ``--record`` sign-off runs left ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   dir_bank     eco: pass 1, setup -44.7 ps and hold 12.0 ps on 6_route
+   dir_bank     eco: pass 2, setup 13.8 ps and hold 14.7 ps on 6_eco
+   inv_engine   eco: pass 1, setup -43.0 ps and hold 13.1 ps on 6_route
+   inv_engine   eco: pass 2 not taken at this level
+   SIGNOFF PASS dir_bank: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS inv_engine: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The bench, coverage and mutant checks of both partitions ran the new bench.
+The partitions' own checks (scan shift, floorplan, cells at floorplan and
+after routing, spare cells) all pass.
+
+The top, by its stage reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - placement
+     - +45.1
+     - --
+     - 15,612 cells, 66.7% utilization
+   * - clock tree
+     - +15.3
+     - +14.0 (FF)
+     - 95 clock nets carry the builder's rule, as in C5
+   * - global route, after repair
+     - +8.5
+     - -24.9 (FF)
+     - overflow 0
+   * - detailed route
+     - --
+     - --
+     - 0 violations
+   * - ECO pass 1 on the route
+     - +46.4
+     - -9.6 (FF)
+     - 586 cells new or resized, 1,171 nets routed again
