@@ -131,3 +131,58 @@ The top, by its stage reports:
      - +46.4
      - -9.6 (FF)
      - 586 cells new or resized, 1,171 nets routed again
+
+Flat timing with hold at SS
+---------------------------
+
+``scripts/flat_timing`` now times hold at SS as well as at FF. It was run on
+C6's partitions (their sign-off folders) and the top's routed database before
+the ECO round (a netlist written from ``6_route.odb``, with the route's SPEF),
+so the top's own hold misses at FF are still in it. The figures are not
+sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - Corner
+     - Flat (ps)
+     - Worst endpoint
+   * - setup
+     - ``func``
+     - SS
+     - +17.9
+     - inside the engine, as in C5
+   * - hold
+     - ``func``
+     - SS
+     - +7.2
+     - ``fill_in[90]`` into station 1
+   * - hold
+     - ``func``
+     - FF
+     - -6.9
+     - ``fill_in[215]`` into station 1
+   * - setup
+     - ``shift``
+     - SS
+     - +773.0
+     - ring handshake hold data
+   * - hold
+     - ``shift``
+     - SS
+     - +8.3
+     - ``fill_in[90]`` into station 1
+   * - hold
+     - ``shift``
+     - FF
+     - -6.0
+     - ``fill_in[215]`` into station 1
+
+A second run listed the 400 worst hold endpoints of each session
+(``--paths 400``). None of them lies on a path across a partition edge. The
+400th is at +41.0 ps at SS and +14.8 ps at FF in ``func``, so every path
+across a partition edge has more hold slack than that at both corners. The
+worst hold paths at SS are the same ``fill_in`` port paths as at FF, which
+the top's ECO round mends.

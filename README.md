@@ -50,7 +50,9 @@ alone. Run C6 rebuilt every level from a clean clone:
 - Flat timing with hold at SS, run on C6's partitions and its routed top
   before the ECO round: `func` setup +17.9 ps and hold at SS +7.2 ps, `shift`
   hold at SS +8.3 ps; hold at FF -6.9 ps on `fill_in` port paths, which the
-  top's ECO round mends (C5: +12.6 ps). These are not sign-off figures.
+  top's ECO round mends (C5: +12.6 ps). No path across a partition edge is
+  among the 400 worst hold endpoints at either corner (the 400th at +41.0
+  ps at SS, +14.8 ps at FF). These are not sign-off figures.
 
 ## Release 1.2
 
