@@ -64,7 +64,7 @@ partitions from floorplan on at 61a752b (the engine was started again after
 a comment in its budget file changed, since the files beside a level's SDC
 are inputs of its stages), and the top at c8cf6c7. RTL, flow and constraints
 are the same at all three, but for that comment. This machine ran each stage
-at about 2.1 times C5's time:
+in about twice C5's time:
 
 .. list-table::
    :header-rows: 1

@@ -43,14 +43,14 @@ alone. Run C6 rebuilt every level from a clean clone:
   sign-off passes at both on the new bench: **SIGNOFF PASS**, bank +23.7 /
   +15.0 ps, engine +7.2 / +11.7 ps.
 - The top's new layout did not finish in the time available: this machine
-  ran every stage at about 2.1 times C5's time (the top's route 68 minutes
+  ran every stage in about twice C5's time (the top's route 68 minutes
   against 33.7). The figures that it reached are in the run record. Until
   the top is rebuilt and signed off, the release 1.2 figures below are those
   of the previous receiver, and the committed top hand-off tables are C5's.
 - Flat timing with hold at SS, run on C6's partitions and its routed top
   before the ECO round: `func` setup +17.9 ps and hold at SS +7.2 ps, `shift`
-  hold at SS +8.3 ps; hold at FF -6.9 ps on `fill_in` port paths, which the
-  top's ECO round mends (C5: +12.6 ps). No path across a partition edge is
+  hold at SS +8.3 ps; hold at FF -6.9 ps on `fill_in` port paths, the paths
+  that the top's ECO round repairs (C5 reached +12.6 ps after it). No path across a partition edge is
   among the 400 worst hold endpoints at either corner (the 400th at +41.0
   ps at SS, +14.8 ps at FF). These are not sign-off figures.
 
