@@ -123,13 +123,13 @@ The top, by its stage reports:
      - +8.5
      - -24.9 (FF)
      - overflow 0
-   * - detailed route
-     - --
-     - --
-     - 0 violations
-   * - ECO pass 1 on the route
+   * - detailed route, as ECO pass 1 reads it
      - +46.4
      - -9.6 (FF)
+     - 0 violations (C5's pass 1 read +48.0 / -5.9 ps)
+   * - ECO pass 1
+     - --
+     - --
      - 586 cells new or resized, 1,171 nets routed again
 
 Flat timing with hold at SS
@@ -186,3 +186,20 @@ A second run listed the 400 worst hold endpoints of each session
 across a partition edge has more hold slack than that at both corners. The
 worst hold paths at SS are the same ``fill_in`` port paths as at FF, which
 the top's ECO round mends.
+   * - ECO pass 1, access-point guard
+     - --
+     - --
+     - ``u_fill_s1/data_out[160]`` D pin without an access point after the
+       detailed route; the guard routed the flop's nets again. No ECO pass
+       of C5 fired the guard.
+
+The session ended while that second detailed route of pass 1 was running
+(in its 1st optimization iteration), so the top's second ECO pass, closing stage,
+final stage, sign-off and own checks did not run, and the top's hand-off
+tables were not written. The partitions' results above stand. Rebuilding
+the top to the end is the next work.
+
+Not run at this commit: the top's sign-off, ``scripts/flat_timing`` on a
+final top, ``scripts/clock_skew``, ``scripts/four_state``, the top's scan
+shift, floorplan, cell and spare checks, ``scripts/top_figures`` and
+``make images``.

@@ -682,3 +682,14 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 0 (sign-off DRC at every level; no ECO marker, no access-point guard)
      - 1,640.4, 3,555.0, 1,598.7 std (sign-off)
      - `release <release.rst>`_
+   * - C6
+     - 8711ee1 to c8cf6c7 (RTL and flow as 8711ee1)
+     - all three
+     - clean clone, eight threads a level, about twice C5's stage times; partitions to their routed views, then the top through placement, clock tree, route and into its first ECO pass, where the access-point guard fired on a station 1 pin; stopped there by the end of the session; ``signoff run --record`` at both partitions
+     - bank +23.7, engine +7.2 (sign-off); top +46.4 (the routed top, as ECO pass 1 reads it)
+     - 0
+     - bank +15.0, engine +11.7 ps at FF (sign-off); top -9.6 ps at FF before ECO pass 1
+     - 0
+     - 0 in the top's detailed route
+     - 1,640.4, 3,555.0 std (sign-off)
+     - `control reset <control_reset.rst>`_
