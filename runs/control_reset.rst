@@ -131,6 +131,23 @@ The top, by its stage reports:
      - --
      - --
      - 586 cells new or resized, 1,171 nets routed again
+   * - ECO pass 1, access-point guard
+     - --
+     - --
+     - ``u_fill_s1/data_out[160]`` D pin without an access point after the
+       detailed route; the guard routed the flop's nets again. No ECO pass
+       of C5 fired the guard.
+
+The session ended while that second detailed route of pass 1 was running (in
+its 1st optimization iteration), so the top's second ECO pass, closing stage,
+final stage, sign-off and own checks did not run, and the top's hand-off
+tables were not written. The partitions' results above stand. Rebuilding the
+top to the end is the next work.
+
+Not run at this commit: the top's sign-off, ``scripts/flat_timing`` on a
+final top, ``scripts/clock_skew``, ``scripts/four_state``, the top's scan
+shift, floorplan, cell and spare checks, ``scripts/top_figures`` and
+``make images``.
 
 Flat timing with hold at SS
 ---------------------------
@@ -184,22 +201,5 @@ A second run listed the 400 worst hold endpoints of each session
 (``--paths 400``). None of them lies on a path across a partition edge. The
 400th is at +41.0 ps at SS and +14.8 ps at FF in ``func``, so every path
 across a partition edge has more hold slack than that at both corners. The
-worst hold paths at SS are the same ``fill_in`` port paths as at FF, which
-the top's ECO round mends.
-   * - ECO pass 1, access-point guard
-     - --
-     - --
-     - ``u_fill_s1/data_out[160]`` D pin without an access point after the
-       detailed route; the guard routed the flop's nets again. No ECO pass
-       of C5 fired the guard.
-
-The session ended while that second detailed route of pass 1 was running
-(in its 1st optimization iteration), so the top's second ECO pass, closing stage,
-final stage, sign-off and own checks did not run, and the top's hand-off
-tables were not written. The partitions' results above stand. Rebuilding
-the top to the end is the next work.
-
-Not run at this commit: the top's sign-off, ``scripts/flat_timing`` on a
-final top, ``scripts/clock_skew``, ``scripts/four_state``, the top's scan
-shift, floorplan, cell and spare checks, ``scripts/top_figures`` and
-``make images``.
+worst hold paths at SS are the same ``fill_in`` port paths as at FF, the
+paths that the top's ECO round repairs.
