@@ -134,20 +134,83 @@ The top, by its stage reports:
    * - ECO pass 1, access-point guard
      - --
      - --
-     - ``u_fill_s1/data_out[160]`` D pin without an access point after the
-       detailed route; the guard routed the flop's nets again. No ECO pass
-       of C5 fired the guard.
+     - ``u_fill_s1/data_out[160]`` D pin without an access point, in the
+       2nd optimization iteration of the pass's detailed route; the guard
+       routed the flop's nets again. No ECO pass of C5 fired the guard.
+   * - ECO pass 1, router markers
+     - --
+     - --
+     - 56 after the second detailed route (44 shorts, 52 on M2); the 85
+       nets that they name routed again, and 56 remained
+   * - ECO pass 2
+     - +46.3
+     - -2.0 (FF)
+     - as read on pass 1's database; 92 cells new or resized, 184 nets
+       routed again, 0 markers
+   * - ECO round, stage report
+     - +46.4
+     - +11.1 (FF)
+     - 18,276 cells, 67.2% utilization, 208.7 minutes (C5 43.6)
+   * - closing pass 1
+     - +43.3
+     - --
+     - 0 nets with router markers; 17 pins over their slew limit, 2 after
+       it; 3 repeaters on bank-row crossings and 14 buffers and inverters
+       to a strong size; 34 nets routed again, 0 markers; 105 clock nets
+       carry the builder's rule, as in C5
+   * - closing pass 2
+     - --
+     - --
+     - 0 markers, 0 repeaters, 2 drivers to a strong size, 4 nets routed
+       again; that route was in its 1st optimization iteration at the end
+       of the session
 
-The session ended while that second detailed route of pass 1 was running (in
-its 1st optimization iteration), so the top's second ECO pass, closing stage,
-final stage, sign-off and own checks did not run, and the top's hand-off
-tables were not written. The partitions' results above stand. Rebuilding the
-top to the end is the next work.
+The top's build went on in a second session from the stored ``6_route.odb``:
+make found every stage up to the route up to date by its digests and ran the
+ECO round from its first pass. Pass 1 printed the same figures as in the
+stopped attempt and fired the guard at the same pin. Pass 1 took 152
+minutes, because its detailed route ran three times (the guard, then the
+marked nets), each with a full 0th iteration of about 23 minutes on this
+machine. Pass 2 took 60.
+
+The session ended again before the closing stage finished, so the top has
+no final database at this commit. Its closing stage, final stage, hand-off
+tables, sign-off, and the checks that read the final database are the next
+work.
+
+Where the guard fired
+~~~~~~~~~~~~~~~~~~~~~
+
+Pass 1's 585 new hold buffers were compared with the routed database. 260 of
+them went into station 1's rows (y 41.0 to 43.5 um, x 36 to 241 um), which
+already held the 272 station flops, 222 ``fill_in`` port buffers and 215 hold
+buffers from the route stage. Eleven new buffers stand within 3 um to the
+side and 1 um above or below ``u_fill_s1/data_out[160]``. Of the 56 markers
+that the pass left, 43 lie in those rows, and 52 of the 56 are on M2, where
+the cells' M1 pins are reached.
+The pin without an access point and the shorts therefore come from the same
+crowding: the hold repair of the ``fill_in`` port paths, which
+``signoff/pending`` already lists (row ``top_figures``), puts about half of
+its buffers beside the station. Pass 2 routed those nets again with its own
+92 cells and left no marker, so the round handed on a clean database. The
+one-site padding of new cells did not prevent the crowding, and it was
+left as it is.
+
+Checks run on the top in the second session: ``scripts/four_state`` passes
+(13,068 samples, every checked control output known after reset), the cell
+check on the floorplan passes (66.2% utilization, SLVT 5.7% of cells), and
+the floorplan check on ``4_place.odb`` fails on its order item alone, with
+the same first bits as in C5 (row ``floorplan_banting_dir`` of
+``signoff/pending``):
+
+.. code-block:: text
+
+   FAIL order: fill_in bits not west to east: 2 16 30 43 57
+   FAIL order: fill_out bits not west to east: 1 2 14 16 28
 
 Not run at this commit: the top's sign-off, ``scripts/flat_timing`` on a
-final top, ``scripts/clock_skew``, ``scripts/four_state``, the top's scan
-shift, floorplan, cell and spare checks, ``scripts/top_figures`` and
-``make images``.
+final top, ``scripts/clock_skew``, the top's scan shift, cell check after
+routing and spare check, ``scripts/top_figures`` and ``make images``.
 
 Flat timing with hold at SS
 ---------------------------

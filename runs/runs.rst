@@ -685,11 +685,11 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
    * - C6
      - 8711ee1 to c8cf6c7 (RTL and flow as 8711ee1)
      - all three
-     - clean clone, eight threads a level, about twice C5's stage times; partitions to their routed views, then the top through placement, clock tree, route and into its first ECO pass, where the access-point guard fired on a station 1 pin; stopped there by the end of the session; ``signoff run --record`` at both partitions
-     - bank +23.7, engine +7.2 (sign-off); top +46.4 (the routed top, as ECO pass 1 reads it)
+     - clean clone, eight threads a level, about twice C5's stage times; partitions to their routed views and ``signoff run --record`` at both; the top through placement, clock tree and route in the first session, then in a second session from the stored route through the ECO round (208.7 minutes: pass 1's access-point guard fired on a station 1 pin and 56 markers stayed; pass 2 left none) and into the closing stage, which was in its second pass when the session ended
+     - bank +23.7, engine +7.2 (sign-off); top +46.4 (ECO round's stage report), +43.3 after closing pass 1
      - 0
-     - bank +15.0, engine +11.7 ps at FF (sign-off); top -9.6 ps at FF before ECO pass 1
+     - bank +15.0, engine +11.7 ps at FF (sign-off); top +11.1 ps at FF (ECO round's stage report)
      - 0
-     - 0 in the top's detailed route
+     - 0 markers after ECO pass 2 and after closing pass 1
      - 1,640.4, 3,555.0 std (sign-off)
      - `control reset <control_reset.rst>`_

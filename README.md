@@ -42,11 +42,17 @@ alone. Run C6 rebuilt every level from a clean clone:
   figures, and `runs/signoff.csv` unchanged by their `--record` runs), and
   sign-off passes at both on the new bench: **SIGNOFF PASS**, bank +23.7 /
   +15.0 ps, engine +7.2 / +11.7 ps.
-- The top's new layout did not finish in the time available: this machine
+- The top's new layout has not reached its final database. This machine
   ran every stage in about twice C5's time (the top's route 68 minutes
-  against 33.7). The figures that it reached are in the run record. Until
-  the top is rebuilt and signed off, the release 1.2 figures below are those
-  of the previous receiver, and the committed top hand-off tables are C5's.
+  against 33.7), and the top's ECO round took 208.7 minutes against 43.6:
+  its first pass fired the access-point guard on a station 1 flop and left
+  56 router markers, 43 of them in station 1's rows, where that pass had
+  put 260 of its 585 hold buffers. The second pass left no marker, and the
+  round's stage report gives setup +46.4 ps and hold at FF +11.1 ps. The
+  closing stage was in its second pass when the second session ended
+  (run record). Until the top is rebuilt and signed off, the release 1.2
+  figures below are those of the previous receiver, and the committed top
+  hand-off tables are C5's.
 - Flat timing with hold at SS, run on C6's partitions and its routed top
   before the ECO round: `func` setup +17.9 ps and hold at SS +7.2 ps, `shift`
   hold at SS +8.3 ps; hold at FF -6.9 ps on `fill_in` port paths, the paths
@@ -277,9 +283,13 @@ most 584 lines.
 Open:
 
 - The top with the repaired handshake receiver (8711ee1) is not yet laid out
-  to the end and signed off; run C6 stopped in the top's ECO round. Its
-  rebuild, sign-off, flat timing on the final database and the top's
-  hand-off tables are the next work.
+  to the end and signed off; run C6 stopped in the top's closing stage. Its
+  closing and final stages, sign-off, flat timing on the final database and
+  the top's hand-off tables are the next work.
+- The ECO round's hold repair of the `fill_in` port paths crowds station 1's
+  rows: in C6 its first pass fired the access-point guard and left 56
+  markers there, which its second pass cleared
+  ([runs/control_reset.rst](runs/control_reset.rst)).
 - The engine's setup, +7.2 ps, is 0.3 ps short of release 1.2's target of
   C2's +10.5 ps less 3 (the lane input path; `signoff/pending`, row
   `release_targets`).
