@@ -162,8 +162,17 @@ The top, by its stage reports:
      - --
      - --
      - 0 markers, 0 repeaters, 2 drivers to a strong size, 4 nets routed
-       again; that route was in its 1st optimization iteration at the end
-       of the session
+       again, 0 markers after it
+   * - closing pass 3, stage report
+     - +43.4
+     - +11.6 (FF)
+     - nothing to mend; 18,279 cells, 67.2% utilization; the closing stage
+       took 111.7 minutes (C5 19.8)
+   * - sign-off (``signoff run --record``)
+     - +43.3
+     - +14.0 (FF), +38.3 (SS)
+     - **SIGNOFF PASS**; worst setup ``u_bank0/scan_out[1]`` to the port
+       ``scan_out[1]``, worst hold at FF ``fill_in[27]`` into station 1
 
 The top's build went on in a second session from the stored ``6_route.odb``:
 make found every stage up to the route up to date by its digests and ran the
@@ -173,10 +182,52 @@ minutes, because its detailed route ran three times (the guard, then the
 marked nets), each with a full 0th iteration of about 23 minutes on this
 machine. Pass 2 took 60.
 
-The session ended again before the closing stage finished, so the top has
-no final database at this commit. Its closing stage, final stage, hand-off
-tables, sign-off, and the checks that read the final database are the next
-work.
+The closing stage, the final stage (1.6 minutes), the hand-off views and
+the top's sign-off followed in the same session. The top's ``clocks.tsv``
+and ``scan_order.tsv`` changed with the new layout (its registers' clock
+arrives 4.6 ps later on average at SS, 359.0 against 354.4 ps) and were taken
+from the build before sign-off, so ``rebuilt`` compares C6's tables. The other
+tables are unchanged. The last line of the top's run:
+
+.. code-block:: text
+
+   SIGNOFF PASS banting_dir: 30 passed; not applicable: frozen, antenna, faults, record
+
+Against C5 at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - C5
+     - C6
+   * - setup at SS, ``func``
+     - +50.0 ps
+     - +43.3 ps
+   * - hold at FF, ``func``
+     - +12.6 ps
+     - +14.0 ps
+   * - ``shift`` setup at SS / hold at FF
+     - +774.7 / +12.6 ps
+     - +773.0 / +14.0 ps
+   * - port skew at SS
+     - 28.7 ps
+     - 24.7 ps
+   * - register clock slew at TT
+     - 33.2 ps
+     - 32.1 ps
+   * - IR drop, VDD / VSS
+     - 1.33% / 1.22%
+     - 1.33% / 1.22%
+   * - slice power at TT, top's own
+     - 110.55 mW, 6.75 mW
+     - 110.57 mW, 6.76 mW
+   * - cells after routing, without taps
+     - 9,892
+     - 9,869
+   * - hold buffers on ``fill_in`` (``scripts/top_figures``)
+     - 663
+     - 744
 
 Where the guard fired
 ~~~~~~~~~~~~~~~~~~~~~
@@ -196,21 +247,39 @@ its buffers beside the station. Pass 2 routed those nets again with its own
 one-site padding of new cells did not prevent the crowding, and it was
 left as it is.
 
-Checks run on the top in the second session: ``scripts/four_state`` passes
-(13,068 samples, every checked control output known after reset), the cell
-check on the floorplan passes (66.2% utilization, SLVT 5.7% of cells), and
-the floorplan check on ``4_place.odb`` fails on its order item alone, with
-the same first bits as in C5 (row ``floorplan_banting_dir`` of
-``signoff/pending``):
+The project's own checks on C6, as ``scripts/signoff.sh`` runs them: scan
+shift, cells at floorplan and after routing, and spare cells pass at every
+level, as do ``scripts/four_state`` (13,068 samples), ``scripts/flat_timing``
+and ``scripts/clock_skew`` (748 pairs, 14.5 ps at SS and 14.0 ps at FF,
+limit 40). The floorplan check passes at the partitions and fails at the top
+on its order item alone, with the same first bits as in C5 (row
+``floorplan_banting_dir`` of ``signoff/pending``):
 
 .. code-block:: text
 
    FAIL order: fill_in bits not west to east: 2 16 30 43 57
    FAIL order: fill_out bits not west to east: 1 2 14 16 28
 
-Not run at this commit: the top's sign-off, ``scripts/flat_timing`` on a
-final top, ``scripts/clock_skew``, the top's scan shift, cell check after
-routing and spare check, ``scripts/top_figures`` and ``make images``.
+Flat timing on the three sign-off runs:
+
+.. code-block:: text
+
+   check  mode   corner       flat  banting_dir     dir_bank   inv_engine
+   setup  func   SS           16.3         43.3         23.7          7.2
+   hold   func   SS           35.8         38.3         31.9         37.7
+   hold   func   FF           13.8           14           15         11.7
+   setup  shift  SS          773.0          773       6657.2       6636.6
+   hold   shift  SS           38.5         38.3         31.9         37.7
+   hold   shift  FF           14.9           14           15         11.7
+   FLAT TIMING PASS
+
+The flat worst setup path is the bank's scan output through the top to
+``scan_out[1]``, in ``func``, and the worst hold paths at FF are ``fill_in[27]``
+and ``fill_in[30]`` into station 1.
+
+Not run on C6: ``signoff run --release`` and ``make images`` (the pictures
+in ``doc/images`` are C5's). The own checks ran one by one on the same build,
+not through ``scripts/signoff.sh``.
 
 Flat timing with hold at SS
 ---------------------------

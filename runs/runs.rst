@@ -683,13 +683,13 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
      - 1,640.4, 3,555.0, 1,598.7 std (sign-off)
      - `release <release.rst>`_
    * - C6
-     - 8711ee1 to c8cf6c7 (RTL and flow as 8711ee1)
+     - 8711ee1 to c8cf6c7 (RTL and flow as 8711ee1; top tables from the build)
      - all three
-     - clean clone, eight threads a level, about twice C5's stage times; partitions to their routed views and ``signoff run --record`` at both; the top through placement, clock tree and route in the first session, then in a second session from the stored route through the ECO round (208.7 minutes: pass 1's access-point guard fired on a station 1 pin and 56 markers stayed; pass 2 left none) and into the closing stage, which was in its second pass when the session ended
-     - bank +23.7, engine +7.2 (sign-off); top +46.4 (ECO round's stage report), +43.3 after closing pass 1
+     - clean clone, eight threads a level, about twice C5's stage times, over two sessions; partitions as C5; the top from its stored route through the ECO round (208.7 minutes: pass 1's access-point guard fired on a station 1 pin and 56 markers stayed; pass 2 left none), closing (111.7), final, hand-off, ``signoff run --record`` at every level and every own check
+     - bank +23.7, engine +7.2, top +43.3 (sign-off); flat +16.3
      - 0
-     - bank +15.0, engine +11.7 ps at FF (sign-off); top +11.1 ps at FF (ECO round's stage report)
+     - bank +15.0, engine +11.7, top +14.0 ps at FF (sign-off); flat +13.8 at FF, +35.8 at SS
      - 0
-     - 0 markers after ECO pass 2 and after closing pass 1
-     - 1,640.4, 3,555.0 std (sign-off)
+     - 0 (sign-off DRC at every level)
+     - 1,640.4, 3,555.0, 1,599.5 std (sign-off)
      - `control reset <control_reset.rst>`_

@@ -6,19 +6,19 @@ banting_dir,bench_fill_latency,2
 banting_dir,bench_hit_latency,9
 banting_dir,bench_notice_latency,13
 banting_dir,bench_request_rate,1
-banting_dir,cell_area_um2,1598.67
+banting_dir,cell_area_um2,1599.48
 banting_dir,core_area_um2,62857.7
 banting_dir,die_area_um2,63950.1
 banting_dir,excepted_endpoints,52
 banting_dir,exceptions,14
-banting_dir,hold_slack_ns,0.012551
+banting_dir,hold_slack_ns,0.013951
 banting_dir,max_delays_ns,1
 banting_dir,period_ns,1
-banting_dir,power_mw,110.554
-banting_dir,setup_slack_ns,0.04998
-banting_dir,synth_cells,6135
+banting_dir,power_mw,110.57
+banting_dir,setup_slack_ns,0.043307
+banting_dir,synth_cells,6133
 banting_dir,timed_endpoints,10874
-banting_dir,wire_length_um,158697
+banting_dir,wire_length_um,157494
 dir_bank,bench_ack_rate,8
 dir_bank,bench_completion_latency,6
 dir_bank,bench_cycles,7799

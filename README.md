@@ -35,30 +35,30 @@ the other clock stopped, and both runs fail on the previous receiver
 ([runs/control_reset.rst](runs/control_reset.rst)). Flat timing now times
 hold at SS as well as at FF.
 
-**The top at this commit is not signed off.** The change is in the top
-alone. Run C6 rebuilt every level from a clean clone:
+**Run C6 signs off every level with the repaired receiver: SIGNOFF PASS at
+`dir_bank`, `inv_engine` and `banting_dir`** (without `--release`; the
+top's hand-off tables and `runs/signoff.csv` are taken from that build).
+C6 rebuilt every level from a clean clone, over two sessions:
 
 - `dir_bank` and `inv_engine` came out the same as in C5 (the same ECO
-  figures, and `runs/signoff.csv` unchanged by their `--record` runs), and
-  sign-off passes at both on the new bench: **SIGNOFF PASS**, bank +23.7 /
-  +15.0 ps, engine +7.2 / +11.7 ps.
-- The top's new layout has not reached its final database. This machine
-  ran every stage in about twice C5's time (the top's route 68 minutes
-  against 33.7), and the top's ECO round took 208.7 minutes against 43.6:
-  its first pass fired the access-point guard on a station 1 flop and left
-  56 router markers, 43 of them in station 1's rows, where that pass had
-  put 260 of its 585 hold buffers. The second pass left no marker, and the
-  round's stage report gives setup +46.4 ps and hold at FF +11.1 ps. The
-  closing stage was in its second pass when the second session ended
-  (run record). Until the top is rebuilt and signed off, the release 1.2
-  figures below are those of the previous receiver, and the committed top
-  hand-off tables are C5's.
-- Flat timing with hold at SS, run on C6's partitions and its routed top
-  before the ECO round: `func` setup +17.9 ps and hold at SS +7.2 ps, `shift`
-  hold at SS +8.3 ps; hold at FF -6.9 ps on `fill_in` port paths, the paths
-  that the top's ECO round repairs (C5 reached +12.6 ps after it). No path across a partition edge is
-  among the 400 worst hold endpoints at either corner (the 400th at +41.0
-  ps at SS, +14.8 ps at FF). These are not sign-off figures.
+  figures, and `runs/signoff.csv` unchanged by their `--record` runs):
+  bank +23.7 / +15.0 ps, engine +7.2 / +11.7 ps.
+- The top, from the route stored by the first session: setup +43.3 ps
+  (C5 +50.0), hold at FF +14.0 ps (C5 +12.6), hold at SS +38.3 ps, `shift`
+  +773.0 / +14.0 ps; IR VDD 1.33%, VSS 1.22%; slice power 110.57 mW at TT;
+  port skew 24.7 ps; 0 routing and DRC violations.
+- Flat timing on the sign-off runs: `func` setup +16.3 ps, hold +35.8 ps at
+  SS and +13.8 ps at FF; `shift` +773.0 ps, hold +38.5 ps at SS and +14.9
+  ps at FF (`scripts/flat_timing`). Partition-edge skew 14.5 ps at SS and
+  14.0 ps at FF, 748 pairs (`scripts/clock_skew`).
+- Every own check passes but the top's floorplan check, which fails on the
+  fill bus order as in C5 (`signoff/pending`).
+- This machine ran every stage in about twice C5's time, and the top's ECO
+  round took 208.7 minutes against 43.6: its first pass fired the
+  access-point guard on a station 1 flop and left 56 router markers, 43 of
+  them in station 1's rows, where that pass had put 260 of its 585 hold
+  buffers. The second pass left no marker
+  ([runs/control_reset.rst](runs/control_reset.rst)).
 
 ## Release 1.2
 
@@ -209,9 +209,9 @@ with the top's setup at +14.6 ps and the partition-edge skew at 38.7 ps.
 
 ## Targets and results
 
-Every figure is from run C5 (release 1.2, a8a7b42 and its tables in 7f518f5)
-unless the row says otherwise, so the top's figures are of the previous
-handshake receiver (see Since release 1.2). Timing
+Every figure is from run C6 (the repaired handshake receiver, RTL and flow
+as 8711ee1, tables from the build), whose partitions came out the same as
+release 1.2's run C5, unless the row says otherwise. Timing
 is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and the
 specification's uncertainty, on extracted parasitics. The SRAM views are
 typical only and carry 10% derates, so every slack that crosses an SRAM is an
@@ -219,14 +219,14 @@ estimate. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Specification | Result |
 |---|---|---|
-| Sign-off | SIGNOFF PASS at every level | bank **PASS**, engine **PASS**, top **PASS** (`signoff run --release`) |
+| Sign-off | SIGNOFF PASS at every level | bank **PASS**, engine **PASS**, top **PASS** (`signoff run --record`; C5 passed `--release`) |
 | Core clock, bank | 1.0 GHz at SS, hold at FF | setup +23.7 ps, hold +15.0 ps |
 | Core clock, engine | 1.0 GHz at SS, hold at FF | setup +7.2 ps, hold +11.7 ps |
-| Core clock, top | 1.0 GHz at SS, hold at FF | setup +50.0 ps, hold +12.6 ps |
+| Core clock, top | 1.0 GHz at SS, hold at FF | setup +43.3 ps, hold +14.0 ps (hold at SS +38.3 ps) |
 | Slew, capacitance | Liberty's limits at every corner | 0 pins over at every level; the top's closing stage added 3 repeaters, on bank-row crossings |
 | Routing, DRC, LVS | no class of error beyond a stock block's | pass at every level (LVS traces metal and vias to the cells' pins, since the kit has no LVS deck) |
-| Flat timing | same targets across both levels | setup +17.9 ps, hold at FF +12.6 ps in `func`; +774.7 / +14.9 ps in `shift` (`scripts/flat_timing`); hold at SS was not timed in C5; C6's partitions with its routed top before the ECO round give +7.2 ps in `func` and +8.3 ps in `shift`, not a sign-off figure |
-| Clock tree | skew at partition edges 40 ps | 18.2 ps at SS, 16.6 ps at FF (748 pairs, none over; `scripts/clock_skew`); port skew at the top 28.7 ps at SS (limit 50); register clock slew 33.2 ps at TT (limit 60) |
+| Flat timing | same targets across both levels | `func` setup +16.3 ps, hold +35.8 ps at SS and +13.8 ps at FF; `shift` +773.0 ps, hold +38.5 ps at SS and +14.9 ps at FF (`scripts/flat_timing` on the sign-off runs) |
+| Clock tree | skew at partition edges 40 ps | 14.5 ps at SS, 14.0 ps at FF (748 pairs, none over; `scripts/clock_skew`); port skew at the top 24.7 ps at SS (limit 50); register clock slew 32.1 ps at TT (limit 60) |
 | Request rate | at least 1.0 per cycle | 1.000 (`test=workload`) |
 | Acknowledgment rate | at least 8.0 per cycle | 8.000 (`test=workload`) |
 | Directory hit, port to port | at most 12 cycles | 9 (`test=latency`) |
@@ -235,16 +235,16 @@ estimate. Runs are listed in [runs/runs.rst](runs/runs.rst).
 | Fill bus | exactly 2 cycles | 2, every run |
 | Coverage | 90% of lines and branches | passes at every level |
 | Mutants | caught, survivors get tests | bank 30 of 30 and 20 of 20 control; engine 29 of 30 and 20 of 20 (the one survivor is the sent-queue clock gate, caught only by an extra bench, which a release does not count); top 30 of 30 and 20 of 20. The completion round-robin survivors of earlier runs are caught by the completion-order check of `test=ready_toggle` |
-| Cells, synthesized (estimates) | bank 22,000, engine 19,000, top 10,000 | 8,134, 20,642, 6,135 (every flop a scan flop); planned sizes reset to 16,300, 38,000 and 12,300 |
-| Cells after routing | -- | bank 12,841, engine 26,859, top 18,302 (taps and end caps 1,573, 682 and 8,410 of them; spares 154, 400 and 132) |
+| Cells, synthesized (estimates) | bank 22,000, engine 19,000, top 10,000 | 8,134, 20,642, 6,133 (every flop a scan flop); planned sizes reset to 16,300, 38,000 and 12,300 |
+| Cells after routing | -- | bank 12,841, engine 26,859, top 18,279 (taps and end caps 1,573, 682 and 8,410 of them; spares 154, 400 and 132) |
 | `OUTSTANDING` | 32 to 128, nearest the estimates | 128 |
 | Utilization at floorplan | bank 52%, engine 54% | 51.9%, 53.8% (52.5%, 54.2% with taps); after route 55.6%, 62.9% (`scripts/check_cells`) |
-| SLVT share | at most 32% | bank 3.4%, engine 4.6%, top 2.2% of cells after route (`scripts/check_cells`) |
+| SLVT share | at most 32% | bank 3.4%, engine 4.6%, top 2.3% of cells after route (`scripts/check_cells`) |
 | Outline | about 1.2:1, channels at most 12 um; frozen at bank 8,480, engine 6,470, top 63,951 um2 | 277.0 x 230.9 um (1.20:1), channel 11.3 um; 8,479.5, 6,469.9 and 63,950 um2 |
 | Routing layers | partitions M1 to M6, top to M7, M8 and M9 power | as set; the floorplan check's layer items pass at every level |
 | Scan chains | about 1,000 flops, one domain each | bank 1,054 and 1,053; engine 4 x 852; top 2 x 1,071 on `clk`, 38 on `ring_clk`; shift simulation passes at every level (`scripts/scan_shift`) |
 | Static IR drop | at most 3% (partitions 1%, top 2%) | bank 0.24%, engine 0.66%; top VDD 1.33% (9.3 mV), VSS 1.22% (8.6 mV) |
-| Power at TT | -- | bank 22.6 mW, engine 13.3 mW, whole slice 110.55 mW, of it the top's own 6.75 mW (top sign-off, `scripts/top_figures`) |
+| Power at TT | -- | bank 22.6 mW, engine 13.3 mW, whole slice 110.57 mW, of it the top's own 6.76 mW (top sign-off, `scripts/top_figures`) |
 | Reset, four-state | no control output unknown after reset | 13,068 samples, every checked control output known after reset (`scripts/four_state`) |
 
 ## RTL freeze
@@ -282,13 +282,10 @@ most 584 lines.
 
 Open:
 
-- The top with the repaired handshake receiver (8711ee1) is not yet laid out
-  to the end and signed off; run C6 stopped in the top's closing stage. Its
-  closing and final stages, sign-off, flat timing on the final database and
-  the top's hand-off tables are the next work.
 - The ECO round's hold repair of the `fill_in` port paths crowds station 1's
   rows: in C6 its first pass fired the access-point guard and left 56
-  markers there, which its second pass cleared
+  markers there, which its second pass cleared; the round then took almost
+  five times C5's time
   ([runs/control_reset.rst](runs/control_reset.rst)).
 - The engine's setup, +7.2 ps, is 0.3 ps short of release 1.2's target of
   C2's +10.5 ps less 3 (the lane input path; `signoff/pending`, row
@@ -305,7 +302,7 @@ Open:
 - The new completion-order check places its stimulus by the select's groups
   of four ids, which the bench knows from the RTL and the interface does not
   state; its check itself is the interface's rule.
-- The hold buffers on `fill_in` (663 in C5, 852 in C2) miss release 1.1's
+- The hold buffers on `fill_in` (744 in C6, 663 in C5, 852 in C2) miss release 1.1's
   target of fewer than 100; station 1 would have to be clocked further
   ahead of the mean than sign-off's port skew bar allows
   (runs/clock_tree.rst).
