@@ -6,8 +6,10 @@ built in ASAP7 for 1.0 GHz. The chip carries 32 slices, each placed as one
 hard macro with its own power mesh on M8 and M9. These notes give what chip
 integration must provide around a slice and where the views for it are.
 
-Every figure here is from run C5, the release 1.2 build of all three levels
-(``runs/release.rst``), and the tables in ``handoff/`` are its own. Every
+Every figure here is from run C6, the build of all three levels with the
+repaired handshake receiver (``runs/control_reset.rst``), whose partitions
+are the same as release 1.2's run C5, and the tables in ``handoff/`` are its
+own. Every
 timing figure rests on the typical-only SRAM views with 10% derates, so it
 is an estimate.
 
@@ -100,20 +102,20 @@ levels because their drops add:
      - 1.0%
      - its M6 supply pins
      - 0.24%
-     - C5
+     - C6
    * - ``inv_engine``
      - 1.0%
      - its M6 supply pins
      - 0.66%
-     - C5
+     - C6
    * - ``banting_dir``
      - 2.0%
      - the bumps on M9
      - VDD 1.33% (9.3 mV), VSS 1.22% (8.6 mV)
-     - C5
+     - C6
 
 The whole slice draws 110.6 mW at TT in the workload run's activity, of which
-the top's own cells draw 6.7 mW.
+the top's own cells draw 6.8 mW.
 
 Clocks
 ------
@@ -139,31 +141,31 @@ Insertion delay from each clock pin to the top's registers:
    * - ``clk``
      - SS
      - 2,142
-     - 325.7
-     - 354.4
-     - 372.2
+     - 334.3
+     - 359.0
+     - 375.8
    * - ``clk``
      - FF
      - 2,142
-     - 198.6
-     - 220.0
-     - 236.9
+     - 205.9
+     - 224.7
+     - 240.2
    * - ``ring_clk``
      - SS
      - 38
-     - 70.8
-     - 71.2
-     - 71.9
+     - 70.0
+     - 70.5
+     - 70.9
    * - ``ring_clk``
      - FF
      - 38
-     - 39.7
-     - 40.1
-     - 40.5
+     - 39.3
+     - 39.8
+     - 40.3
 
 The partitions' registers hang on a trunk of their own, with equal branches
-to the four banks. The clock reaches the banks' pins at 168.2 to 169.6 ps
-at SS and the engine's at 156.2 ps, and their own trees add a mean of 216.5
+to the four banks. The clock reaches the banks' pins at 170.0 to 170.7 ps
+at SS and the engine's at 157.8 ps, and their own trees add a mean of 216.5
 ps in the bank and 242.6 ps in the engine. ``clocks.tsv`` of each level holds these figures at SS and FF.
 
 Resets
