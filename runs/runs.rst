@@ -685,7 +685,7 @@ SRAM is an estimate. Digests are the first 12 characters of the stage's
    * - C6
      - 8711ee1 to c8cf6c7 (RTL and flow as 8711ee1; top tables from the build)
      - all three
-     - clean clone, eight threads a level, about twice C5's stage times, over two sessions; partitions as C5; the top from its stored route through the ECO round (208.7 minutes: pass 1's access-point guard fired on a station 1 pin and 56 markers stayed; pass 2 left none), closing (111.7), final, hand-off, ``signoff run --record`` at every level and every own check
+     - clean clone, eight threads a level, about twice C5's stage times, over two sessions; partitions as C5; the top from its stored route through the ECO round (208.7 minutes: pass 1's access-point guard fired on a station 1 pin and 56 markers stayed; pass 2 left none), closing (111.7), final, hand-off, ``signoff run --record`` at every level and every own check, all passing but the top's floorplan check (fill bus order, pending)
      - bank +23.7, engine +7.2, top +43.3 (sign-off); flat +16.3
      - 0
      - bank +15.0, engine +11.7, top +14.0 ps at FF (sign-off); flat +13.8 at FF, +35.8 at SS

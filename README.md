@@ -210,7 +210,7 @@ with the top's setup at +14.6 ps and the partition-edge skew at 38.7 ps.
 ## Targets and results
 
 Every figure is from run C6 (the repaired handshake receiver, RTL and flow
-as 8711ee1, tables from the build), whose partitions came out the same as
+as 8711ee1, the top's tables from the build in 6c3f6ac), whose partitions came out the same as
 release 1.2's run C5, unless the row says otherwise. Timing
 is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and the
 specification's uncertainty, on extracted parasitics. The SRAM views are
@@ -266,7 +266,8 @@ testbench with its reference model; constraints for `func` and `shift` at
 every level; the flow from synthesis through clock tree, routing, a scripted
 ECO round, fill and GDS at every level, with the partitions' routed timing
 views; sign-off at every level in one clean run (C1, C2 for release 1.1
-and C5 for release 1.2); flat timing across
+and C5 for release 1.2), and the top with the repaired receiver in run C6,
+built over two sessions from one clean clone; flat timing across
 both levels; the project's own checks (scan shift, four-state reset, cell
 share, flat timing, clock skew across partition edges), each seen to fail on
 its bad input in `tests/cases/`; the top's track plan for the crossings of
