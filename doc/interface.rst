@@ -315,8 +315,10 @@ and sends the grant. Retry, with no change, answers:
   or no free entry in its snoop queue.
 
 Each bank's snoop queue holds four snoops, which move on to ten entries that
-the four banks share. A bank retries for lack of a snoop entry when its four
-are taken, which happens only while the shared ten are full.
+the four banks share. A bank retries for lack of a snoop entry while its four
+are taken. A snoop holds its entry from the start of its transaction until it
+moves on to the shared ten, at least six cycles, so a bank can run out while
+the shared ten have room.
 
 Retry asks the core to send the request again later; it leaves no state behind.
 
